@@ -152,9 +152,9 @@ rides on its ``eop`` beat.
    * - ``wr_valid``, ``wr_sop``, ``wr_eop``
      - 1
      - the beat stream of every frame, as received
-   * - ``wr_data``, ``wr_keep``
-     - 128, 16
-     - as on the parser's input
+   * - ``wr_data``
+     - 128
+     - as on the parser's input; the length gives the valid bytes
    * - ``wr_commit``
      - 1
      - with ``wr_eop``: store the frame; low means discard it (management, unmatched,

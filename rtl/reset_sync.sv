@@ -15,7 +15,13 @@ module reset_sync (
       stage <= {stage[0], 1'b1};
   end
 
-  // the tester drives the reset pin directly in scan mode
-  assign rst_sync_n = scan_mode ? rst_n : stage[1];
+  // A kit mux, not gates, so that no glitch reaches the reset pins. The tester drives
+  // the reset pin directly in scan mode.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage[1]),
+    .A1 (rst_n),
+    .S  (scan_mode),
+    .X  (rst_sync_n)
+  );
 
 endmodule
