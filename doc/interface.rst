@@ -150,7 +150,7 @@ packet. ``out_ready`` may change in any cycle.
 Flows and matching
 ------------------
 
-The flow table has ``FLOWS`` entries (16 in this design). An entry holds:
+The flow table has ``FLOWS`` entries (8 in this design, set at trial synthesis). An entry holds:
 
 .. list-table::
    :header-rows: 1

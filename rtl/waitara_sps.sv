@@ -1,6 +1,6 @@
 // ST 2022-7 seamless protection merger: two receive paths, delay lines and one merged output
 module waitara_sps #(
-  parameter int FLOWS     = 16,
+  parameter int FLOWS     = 8,
   parameter int MGMT_VLAN = 4094
 ) (
   // core clock and reset
