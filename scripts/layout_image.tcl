@@ -1,0 +1,17 @@
+# Picture of a layout: DEF=... IMAGE=... openroad -gui -exit scripts/layout_image.tcl
+set views $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+read_lef $views/sg13g2_tech.lef
+read_lef $views/sg13g2_stdcell.lef
+foreach master {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist} {
+    read_lef $views/$master.lef
+}
+read_def $::env(DEF)
+
+# cells and pins, without the supply wires that would hide them
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+
+# The viewer finds no extent of its own for a polygon die: name the die's box.
+set die [[ord::get_db_block] getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
+save_image -area $area -width 1600 $::env(IMAGE)
