@@ -272,8 +272,8 @@ and the management reply. For that flow these rules apply, in order:
    numbers in between are counted lost, the expected number moves to that head, and it is
    played.
 
-A played packet's first beat leaves at most 8 core cycles after its decision, while
-``out_ready`` is high. Both copies of every packet at up to 40 us of path skew, at line
+A played packet's first beat leaves at most 8 core cycles after its decision while
+``out_ready`` is high, once the beats of earlier packets have left. Both copies of every packet at up to 40 us of path skew, at line
 rate with 64-byte frames, are held until played or dropped.
 
 Storage

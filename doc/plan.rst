@@ -231,3 +231,240 @@ Merge selector, management unit and counters
 Counter read port: ``cnt_read``, ``cnt_global`` and ``cnt_flow`` in one cycle; the next
 cycle ``cnt_data`` (7 x 32, counter 0 in the low bits) holds the values from before
 that cycle's increments.
+
+Receive front end
+-----------------
+
+MAC inputs are registered on entry. Two words make a beat, the first word of a frame in
+the low half; a frame's last beat may hold one word. Beats are written into an
+eight-entry FIFO of 147-bit entries on the receive clock, and the core side reads one
+beat whenever one is there. The FIFO's Gray pointers cross through three-stage
+synchronizers, and the level handshake below through two-stage ones.
+
+Each side is reset only by its own domain's synchronized reset. The core side holds a
+core-ready bit, low in core reset. The receive side sees it through a synchronizer and
+sets its write enable one cycle after it sees the core ready. While the core is not
+ready, the receive side clears its write pointer, drops its write enable, stops writing
+and discards the frame in progress; it starts again at the next ``sop``. The core side
+sees the write enable through a synchronizer and reads only while it is high. When the
+enable drops, the core side clears its read pointer and, if a frame is open toward the
+parser, sends one beat with ``eop`` and ``bad`` high and ``keep`` zero. Beats still in
+the FIFO are dropped without a count. Because pointers take one stage more than the
+status bits, a pointer that a reset cleared is never seen before the status bit that
+explains the jump. A clean restart relies on the minimum reset length of 32 core cycles.
+
+Writing resumes about 5 receive cycles after a receive reset is released, and about
+3 core cycles plus 3 or 4 receive cycles after a core reset is released, well within the
+16 receive cycles that the interface promises.
+
+A frame that loses a beat because the FIFO is full is ended at once with a close beat
+(``eop`` and ``bad``, no bytes) as soon as there is room, and the rest of the frame is
+dropped; if it had not written its first beat it is dropped whole. A ``sop`` inside an
+open frame ends that frame the same way, and words outside a frame are ignored. Frames
+that the front end drops whole never reach the parser and are not counted.
+
+Header parser
+-------------
+
+The parser checks the fixed layout of doc/interface.rst beat by beat. It sends the key
+to the flow table one cycle after beat 2 (bytes 32 to 47) enters and reads the match two
+cycles later. Two checksum accumulators, one for the IPv4 header and one for the UDP
+datagram, each add eight 16-bit words per beat over two adder stages. The beats are
+delayed by exactly four cycles, so that ``wr_commit``, ``wr_flow``, ``wr_seq``,
+``wr_good`` and ``wr_length`` ride on the ``eop`` beat. ``mgmt_valid`` comes one cycle
+after the ``eop`` beat enters.
+
+Each frame gives at most one of ``ev_errored``, ``ev_unmatched`` and ``ev_bad``, errored
+first. A frame over 1,518 bytes without FCS is discarded and counted as unmatched,
+management frames included. A management-tagged frame under 56 bytes is unmatched, and
+one that ends bad is errored. The fragment check reads only MF and the offset, and the
+RTP check only the version.
+
+Delay line
+----------
+
+A descriptor is 64 bits: sequence number [15:0], ring word address [26:16], length in
+bytes [37:27], arrival time [57:38], verdict [58], and the flow index in [63:59].
+
+The writer assembles two beats into a word and writes it in the next even cycle; two
+words can wait for a write slot. A frame is written as it arrives. At its last beat its
+descriptor goes into the flow's region if the frame is committed and both the ring and
+the region had room; otherwise the write pointer returns to the frame's start. The ring
+holds at most 2,047 words, so a full ring is never taken for an empty one. A frame of one
+beat is never stored (no media frame is that short), so descriptors are at least two
+cycles apart.
+
+The merge selector fetches descriptors for its head queues; a fetch is taken in an even
+cycle and the descriptor arrives four cycles later. A ring read is issued in an odd cycle
+and its word reaches the transport register three cycles later.
+
+Ring space is freed behind a reclaim limit: the oldest of every flow's head, the packet
+being read and the packet decided next. While any head is being fetched the limit holds.
+It moves at most once every ``FLOWS`` + 2 cycles, which is far faster than the ring
+fills.
+
+Merge selector
+--------------
+
+Each flow and path has a two-entry head queue (head and next), refilled from the
+descriptor SRAM, so that one flow can be decided again two cycles after its last
+decision. A flow is eligible when one of its heads is due or behind the expected number
+and neither of its heads is being fetched. A round-robin grant over the eligible flows
+and the reply requester is registered, and the decision on the granted flow's heads is
+taken in the next cycle and registered with the read address.
+
+Some points the merge rules leave open are settled so:
+
+* A bad copy never clears the synchronized bit, however far behind it is. Rule 2 drops
+  a copy 1 to 1,024 numbers behind whatever its verdict.
+* A number exactly 32,768 behind counts as more than 1,024 behind.
+* Rule 1 plays the head that sets the expected number in the same decision, and the
+  other path's copy of that number is taken as a duplicate.
+* Rule 5 waits for the flow's next decision, two or three cycles later, if another head
+  of the flow is dropped in the same decision.
+* A lone bad head holding the expected number is dropped without being counted.
+* The offset is saturated to 16 bits, signed.
+* ``dec_valid`` pulses for every decision, including one that only clears the
+  synchronized bit.
+* ``flow_idle`` means no descriptor in either region and nothing in the head queues.
+
+Read pipeline and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle after the decision register
+     - Step
+   * - 1, or 2 when it meets a write slot
+     - read address at the SRAMs
+   * - +1
+     - DOUT register at the SRAM pins
+   * - +1
+     - transport register at the inner corner
+   * - +1
+     - path select
+   * - +1
+     - unpacker
+   * - +1
+     - output register
+
+That is 6 or 7 cycles, and 8 when the decision waits for the previous packet's last
+word. The egress unpacker has a four-word FIFO whose free entries are lent to the read
+sequencing as credits, so a word is read only when it has room. If ``out_ready`` was low
+shortly before a decision, words of earlier packets leave first, and the 8-cycle bound
+holds once ``out_ready`` has been high long enough for them to drain.
+
+A reply's grant is a registered pulse one cycle after its decision, in which the egress
+takes ``reply_data``. A new reply is not granted until the previous reply's words have
+reached the egress FIFO.
+
+Management unit
+---------------
+
+The two request queues hold two frames each, counting the command being executed; a
+request leaves its queue when its reply is granted or when it is dropped as a twin. A
+full queue drops the arriving frame even if a slot frees in the same cycle. Requests run
+in arrival order across both paths, A first when both arrive in one cycle. Every
+answered command is remembered, refused and bad ones too, so their twins are dropped.
+Status 2 takes precedence over status 1. The flow check applies to opcodes 0x01 and 0x02
+only, and an opcode with bit 7 set is unknown. A frame with 87,500 or more cycles of
+silence before it finds the number forgotten, and any management frame restarts the
+count, even one dropped for a full queue.
+
+A command with the unit idle runs so: the frame arrives in cycle *t*, the rules are
+checked in *t* + 1, the command is issued in *t* + 2, the table write or counter read
+happens in *t* + 3, and the reply is requested from *t* + 4 until its grant.
+
+The flow-table write port carries, most significant field first: enable 1, ``vlan_a``
+12, ``src_a`` 32, ``dst_a`` 32, ``port_a`` 16, ``vlan_b`` 12, ``src_b`` 32, ``dst_b``
+32, ``port_b`` 16, ``delay`` 16, ``region_base`` 10, ``region_size`` 11,
+``nominal_offset`` 16, 238 bits in all. ``flow_written`` is one bit per flow.
+
+Counters
+--------
+
+Each of the seven counter columns has one event source, so every counter takes at most
+one increment a cycle. A read returns, in the next cycle, every event up to the cycle
+before the read, and ``cnt_data`` holds until the next read. Clock gates sit on each
+flow's row, the global counters, ``cnt_data`` and each management queue slot.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+     - Registers
+   * - ``clk_core``
+     - 11.428 ns
+     - 40 ns
+     - everything after the receive FIFOs
+   * - ``clk_rx_a``
+     - 6.4 ns
+     - 40 ns
+     - path A's MAC input register, gearbox and FIFO write side
+   * - ``clk_rx_b``
+     - 6.4 ns
+     - 40 ns
+     - the same for path B
+
+The three clocks are asynchronous in ``func``. The only crossings are the receive FIFOs
+(Gray pointers, the two handshake levels and the FIFO words read behind the write
+pointer) and the reset synchronizers. Every reset asserts at once and is released on the
+second clock edge of its own domain by ``reset_sync``. In scan mode ``reset_sync`` is
+bypassed by a kit mux, so the tester drives the flops' resets directly.
+
+Reset lengths follow from the handshake. A core reset must be seen by the receive side
+(two receive cycles) and its pointer clear returned (three core cycles) before the core
+leaves reset, and a receive reset must be seen by the core side (two core cycles): 32
+core cycles (366 ns) cover both with margin.
+
+Floorplan
+---------
+
+The outline is an L: a bounding box of 1.6 : 1 with its upper-right quarter left to the
+MAC/PCS pair. At ``FLOWS`` = 8 the scan-inserted cells take 1.686 mm2 and the SRAMs
+4.461 mm2, so 52% utilization gives an L core of 11.806 mm2 in a die of
+5,056.32 x 3,160.08 um, with the inner corner at (2,528.16, 1,580.04).
+
+Each quarter is about 1,580 um tall. Two rows of 2048x64 SRAMs (626.70 um each) leave
+a channel of 304 um between them, above the 180 um that its roughly 550 signals need on
+Metal3 and Metal5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quarter
+     - Contents
+   * - lower right
+     - path A's data SRAMs as a 2x2 block at the right end, flush with the bottom edge and
+       the notch; bottom row MX (pins up), top row R0 (pins down); RX A, parser A and
+       writer A between the block and the inner corner, under path A's pins
+   * - upper left
+     - path B's data SRAMs, the same block at the left end, channel opening right; RX B,
+       parser B and writer B between the block and the notch
+   * - lower left
+     - both descriptor SRAMs on the bottom edge, MX, near the corner; merge selector, path
+       select and flow table at the inner corner; counters, management and egress toward
+       the left edge
+
+Path A's pins are on the notch's bottom edge and path B's on its inner edge, each in
+the MACs' bit order (clock, reset, valid, sop, eop, fcs_err, keep 0 to 7, data 0 to 63;
+``flow/pin_order.txt``). The output stream and ``out_ready`` are on the left edge, and
+``clk_core``, ``rst_core_n`` and the scan pins on the bottom edge left of the descriptor
+SRAMs. Signals route on Metal1 to Metal5; TopMetal2 belongs to the chip.
+
+Scan
+----
+
+Flops are swapped for scan flops after the floorplan and stitched by location into eight
+chains after the first global placement: chains 0 to 5 on ``clk_core`` (about 2,770
+flops each), chain 6 on ``clk_rx_a`` and chain 7 on ``clk_rx_b`` (about 1,350 each). No
+chain ends on a synchronizer's first stage. In shift mode ``scan_en`` and ``scan_mode``
+are 1, the reset synchronizers are bypassed, the SRAM enables are held off, and the
+clock gates are open through their test enable. The scan ports are gated by
+``scan_mode``, so in mission mode they carry no timing path across the die.
