@@ -385,7 +385,8 @@ Commands
    region_size`` over 1,024 is refused with status 2. An accepted write takes effect for
    frames whose match is looked up from the cycle after the write, clears the flow's
    synchronized bit and returns its offset to the new ``nominal_offset``. Packets already
-   stored for the flow still play under the merge rules after a flow is disabled.
+   stored for the flow still play under the merge rules after a flow is disabled, and a
+   frame of the flow whose last beat arrives after the disable is discarded without a count.
 ``0x02`` read flow counters
    Returns the seven counters of ``flow``.
 ``0x03`` read global counters

@@ -23,6 +23,7 @@ module delay_line #(
   input  logic [10:0]         wr_length,
 
   // regions from the flow table
+  input  logic [FLOWS-1:0]    flow_enable,
   input  logic [FLOWS*10-1:0] flow_base,
   input  logic [FLOWS*11-1:0] flow_size,
 
@@ -70,16 +71,19 @@ module delay_line #(
   logic [10:0]      region_count [FLOWS];
 
   logic       flow_full;
+  logic       flow_live;
   logic [9:0] flow_write_entry;
   logic [9:0] fetch_entry;
 
   always_comb begin
     flow_full        = 1'b0;
+    flow_live        = 1'b0;
     flow_write_entry = '0;
     fetch_entry      = '0;
     for (int f = 0; f < FLOWS; f++) begin
       if (wr_flow == 5'(f)) begin
         flow_full        = region_full[f];
+        flow_live        = flow_enable[f];
         flow_write_entry = flow_base[f*10 +: 10] + write_index[f];
       end
       if (fetch_flow == 5'(f))
@@ -108,8 +112,10 @@ module delay_line #(
   assign word_done    = wr_valid & (beat_upper | wr_eop);
   assign word_ok      = ~beat_dropped & queue_room & ((beat_address + 11'd1) != limit);
 
-  // a one-beat frame is never stored, so descriptors are at least two cycles apart
-  assign frame_store  = wr_valid & wr_eop & wr_commit & ~wr_sop & word_ok & ~flow_full;
+  // A one-beat frame is never stored, so descriptors are at least two cycles apart. A
+  // frame whose flow was disabled while it was on its way is not stored either, so a
+  // region that the management unit found idle stays idle.
+  assign frame_store  = wr_valid & wr_eop & wr_commit & flow_live & ~wr_sop & word_ok & ~flow_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -228,7 +234,7 @@ module delay_line #(
     end else begin
       store_valid      <= frame_store | (store_valid & ~even_slot);
       store_new        <= frame_store;
-      ev_overflow      <= wr_valid & wr_eop & wr_commit & ~frame_store;
+      ev_overflow      <= wr_valid & wr_eop & wr_commit & flow_live & ~frame_store;
       ev_overflow_flow <= wr_flow;
       if (frame_store) begin
         store_flow <= wr_flow;
