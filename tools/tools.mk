@@ -43,3 +43,31 @@ equivalence-synth: $(NETLIST)
 # the placed netlist, with scan flops and repair
 equivalence-place: $(RESULTS)/detail_place.odb
 	$(call equivalence,place,$(RESULTS)/detail_place.v)
+
+# four-state reset check (Poppy), from X, with the kit's cell and SRAM models
+# The SRAM models need FUNCTIONAL: without their timing checks, the delayed copies of
+# their inputs would stay undriven.
+POPPY ?= poppy
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+             $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+             $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/verilog/$(master).v)
+XPROP_BENCH := tests/xprop/xprop_tb.sv
+XPROP = $(POPPY) sim --top xprop_tb -nospecify +define+FUNCTIONAL --timescale 1ns/1ps \
+        --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(addprefix -v ,$(KIT_MODELS))
+XPROP_BAD = $(SIM_WORK)/xprop-bad/out_valid_unreset.v
+
+.PHONY: xprop xprop-rtl xprop-netlist xprop-fails
+
+xprop: xprop-rtl xprop-netlist
+
+xprop-rtl:
+	$(XPROP) $(RTL_FILES) $(XPROP_BENCH)
+
+xprop-netlist:
+	$(XPROP) $(GATE_NETLIST) $(XPROP_BENCH)
+
+# the same check on a netlist whose out_valid register is never reset
+xprop-fails:
+	python3 tests/xprop/untie_reset.py --netlist $(GATE_NETLIST) --port out_valid --out $(XPROP_BAD)
+	$(call expect_fault,$(XPROP) $(XPROP_BAD) $(XPROP_BENCH),xprop: FAILED.* out_valid)
