@@ -28,9 +28,11 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILES)
 include tools/tools.mk
 -include murphi/model.mk
 
-.PHONY: all ci synth floorplan place cts early check-floorplan check-floorplan-fails check-flow-fails images clean-flow
+.PHONY: all ci synth floorplan place cts route finish gds layout early check-floorplan check-floorplan-fails \
+        check-flow-fails check-clocks check-hold-buffers check-gds-layers own-checks check-layout-fails \
+        power-sources signoff images clean-flow
 
-all: place
+all: layout
 
 ci:
 	bash scripts/ci.sh
@@ -46,6 +48,10 @@ $(NETLIST): $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 floorplan: $(RESULTS)/floorplan.odb
 place: $(RESULTS)/detail_place.odb
 cts: $(RESULTS)/cts.odb
+route: $(RESULTS)/detail_route.odb
+finish: $(RESULTS)/final.def
+gds: $(RESULTS)/final.gds
+layout: gds
 
 $(RESULTS)/floorplan.odb: $(NETLIST) flow/floorplan.tcl flow/pin_order.txt $(FLOW_COMMON)
 $(RESULTS)/scan_swap.odb: $(RESULTS)/floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)
@@ -54,10 +60,34 @@ $(RESULTS)/place.odb: $(RESULTS)/pdn.odb flow/place.tcl $(FLOW_COMMON)
 $(RESULTS)/scan_stitch.odb: $(RESULTS)/place.odb flow/scan_stitch.tcl $(FLOW_COMMON)
 $(RESULTS)/detail_place.odb: $(RESULTS)/scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON)
 $(RESULTS)/cts.odb: $(RESULTS)/detail_place.odb flow/cts.tcl $(FLOW_COMMON)
+$(RESULTS)/global_route.odb: $(RESULTS)/cts.odb flow/global_route.tcl $(FLOW_COMMON)
+$(RESULTS)/detail_route.odb: $(RESULTS)/global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
+$(RESULTS)/final.odb: $(RESULTS)/detail_route.odb flow/finish.tcl $(FLOW_COMMON)
+
+$(RESULTS)/final.odb:
+	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
+	$(LAYOUT) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log
 
 $(RESULTS)/%.odb:
 	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
 	$(LAYOUT) flow/$*.tcl 2>&1 | tee $(LOGS)/$*.log
+
+# DEF and netlist for sign-off, read back from the final database
+$(RESULTS)/final.def: $(RESULTS)/final.odb flow/final_views.tcl
+	$(LAYOUT) flow/final_views.tcl 2>&1 | tee $(LOGS)/final_views.log
+
+# GDS: the routed DEF with the kit's cell and SRAM layouts
+PLATFORM_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_LAYOUTS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACRO_MASTERS := RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+
+$(RESULTS)/final.gds: $(RESULTS)/final.def scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $< --top $(DESIGN) --map $(PLATFORM_VIEWS)/sg13g2.map \
+	    --lef $(PLATFORM_VIEWS)/lef/sg13g2_tech.lef --lef $(PLATFORM_VIEWS)/lef/sg13g2_stdcell.lef \
+	    $(foreach master,$(MACRO_MASTERS),--lef $(PLATFORM_VIEWS)/lef/$(master).lef) \
+	    --gds $(KIT_LAYOUTS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	    $(foreach master,$(MACRO_MASTERS),--gds $(KIT_LAYOUTS)/sg13g2_sram/gds/$(master).gds) \
+	    --out $@ 2>&1 | tee $(LOGS)/gds.log
 
 # sign-off's constraint and tap checks on the placed layout
 early: $(RESULTS)/detail_place.odb
@@ -82,12 +112,86 @@ check-floorplan-fails:
 check-flow-fails: $(RESULTS)/pdn.odb
 	$(LAYOUT) tests/flow/flow_checks.tcl 2>&1 | tee $(LOGS)/flow_checks.log
 
-# pictures of the floorplan and the placement
-images: $(RESULTS)/detail_place.odb
+# own checks of the finished layout
+SRAM_LEFS := $(foreach master,$(MACRO_MASTERS),--lef $(PLATFORM_VIEWS)/lef/$(master).lef)
+CLOCK_PERIODS := --period clk_core=11.428 --period clk_rx_a=6.4 --period clk_rx_b=6.4
+CHECK_CLOCKS := python3 scripts/check_clocks.py $(CLOCK_PERIODS)
+CHECK_HOLD := python3 scripts/check_hold_buffers.py --lef $(PLATFORM_VIEWS)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+CHECK_LAYERS := python3 scripts/check_gds_layers.py --top $(DESIGN)
+
+own-checks: check-clocks check-hold-buffers check-gds-layers
+
+$(REPORTS)/clock_arrivals_%.tsv: $(RESULTS)/final.odb scripts/clock_arrivals.tcl
+	CORNER=$* ARRIVALS=$@ $(LAYOUT) scripts/clock_arrivals.tcl > $(LOGS)/clock_arrivals_$*.log 2>&1
+
+check-clocks: $(REPORTS)/clock_arrivals_slow.tsv $(REPORTS)/clock_arrivals_typ.tsv $(REPORTS)/clock_arrivals_fast.tsv
+	$(CHECK_CLOCKS) $^ | tee $(REPORTS)/clocks.txt
+
+check-hold-buffers: $(RESULTS)/final.def
+	$(CHECK_HOLD) --def $<
+
+check-gds-layers: $(RESULTS)/final.gds
+	$(CHECK_LAYERS) $<
+
+# Each own check must fail on its planted fault, with exit code 1 and the fault named.
+# $(call expect_fault,COMMAND,TEXT)
+define expect_fault
+	output=$$($(1) 2>&1); status=$$?; echo "$$output"; \
+	    if [ $$status -ne 1 ] || ! grep -q "$(2)" <<< "$$output"; then \
+	        echo "MISSED: the check passed or failed otherwise (exit $$status)"; exit 1; fi
+endef
+
+check-layout-fails:
+	$(call expect_fault,$(CHECK_CLOCKS) --corners slow tests/cases/clock_arrivals_bad.tsv,clk_core at slow: insertion)
+	$(call expect_fault,$(CHECK_CLOCKS) --corners slow tests/cases/clock_arrivals_bad.tsv,off its read data registers)
+	$(call expect_fault,$(CHECK_HOLD) --def tests/cases/hold_heavy.def,hold buffers take)
+	$(call expect_fault,$(CHECK_LAYERS) tests/cases/topmetal2.gds,shapes on TopMetal2)
+
+# Supply feed points for sign-off's IR drop: where the chip's TopMetal2 straps, TM2_PITCH apart
+# for each net, cross the block's TopMetal1 straps. Written into the [power] table.
+TM2_PITCH ?= 150
+power-sources: $(RESULTS)/final.def
+	python3 scripts/power_sources.py --def $< --config signoff/$(DESIGN).toml --pitch $(TM2_PITCH)
+
+# sign-off of the finished layout, built from the sources, with the own checks
+signoff: layout
+	status=0; \
+	$(MAKE) own-checks check-layout-fails || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
+	exit $$status
+
+# pictures: floorplan and placement of the build, the placement density of the finished block
+# for the run records, and the routed block for the README
+images: $(RESULTS)/final.def
 	for stage in floorplan detail_place; do \
 	    DEF=$(RESULTS)/$$stage.def IMAGE=$$(realpath -m $(REPORTS))/$$stage.png QT_QPA_PLATFORM=offscreen \
 	        openroad -no_splash -gui -exit scripts/layout_image.tcl > $(LOGS)/image_$$stage.log 2>&1 || exit 1; \
 	done
+	DEF=$(RESULTS)/final.def IMAGE=$$(realpath -m runs)/placement_density.png VIEW=density WIDTH=560 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit scripts/layout_image.tcl > $(LOGS)/image_density.log 2>&1
+	DEF=$(RESULTS)/final.def IMAGE=$$(realpath -m doc)/layout.png VIEW=cells WIDTH=700 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -gui -exit scripts/layout_image.tcl > $(LOGS)/image_layout.log 2>&1
 
 clean-flow:
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(SYNTH_DIR)
+
+# gate-level simulation: scan shift in Verilator, reset from X in the simulator (tools/tools.mk)
+# NETLIST given on the command line picks the netlist, the routed one by default. The
+# work folders stay outside BUILD, whose flow may be running.
+GATE_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(RESULTS)/final.v)
+SIM_THREADS ?= 4
+SIM_WORK ?= build/sim
+SCAN_CHAINS ?= $(REPORTS)/scan_chains.txt
+SCAN_SHIFT = python3 scripts/scan_shift.py --threads $(SIM_THREADS) --chains "$(SCAN_CHAINS)"
+
+.PHONY: scan-shift scan-shift-fails
+
+scan-shift:
+	$(SCAN_SHIFT) --netlist $(GATE_NETLIST) --work $(SIM_WORK)/scan-shift
+
+# the same test on a copy with two neighbours of chain 3 swapped
+scan-shift-fails:
+	python3 tests/scan/break_chain.py --netlist $(GATE_NETLIST) --chain 3 --mode swap \
+	    --out $(SIM_WORK)/scan-shift-bad/chain3_swapped.v
+	$(SCAN_SHIFT) --netlist $(SIM_WORK)/scan-shift-bad/chain3_swapped.v --work $(SIM_WORK)/scan-shift-bad \
+	    --expect-failure 3

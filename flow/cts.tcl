@@ -13,8 +13,7 @@ estimate_parasitics -placement
 # The tree builder trades skew for slack unless it is bounded, and the port budgets ask for
 # registers close to the mean arrival. Leaves take eight sinks at most, the cells' fanout limit.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-    -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
-    -max_skew $cts_max_skew
+    -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 
 # Port delays count from the mean arrival at the registers, so the constraints are read
 # again now that the trees exist.

@@ -74,12 +74,21 @@ set scan_domains {clk_core 6 clk_rx_a 1 clk_rx_b 1}
 set scan_gate_cell sg13g2_and2_1
 
 # power grid
-# Metal1 rails under TopMetal1 straps, and Metal5 stripes over the SRAMs that cross their
-# Metal4 supply pins. TopMetal2 is the chip's and stays empty.
+# Metal1 rails, Metal5 straps along the rows and TopMetal1 straps across them, and Metal5
+# stripes over the SRAMs that cross their Metal4 supply pins. TopMetal2 is the chip's and
+# stays empty.
 set rail_width 0.44
 set strap_width 2.2
 set strap_pitch 75.6
 set strap_offset 13.6
+
+# Each Metal5 strap lies midway between two rails, nine rows from the strap of the other
+# net. Over a rail it would need vias along its whole length, and next to a rail it would
+# block that rail's via stack to TopMetal1.
+set core_m5_width 1.8
+set core_m5_pitch 75.6
+set core_m5_offset 20.79
+set core_m5_spacing 32.22
 set sram_strap_width 2.0
 set sram_strap_pitch 20.0
 set sram_strap_offset 10.0
@@ -96,9 +105,27 @@ set cap_margin 10
 set setup_margin 0.1
 
 # clock tree
+# No limit on the distance between tree buffers: at 160 um the core clock's root became a
+# chain of 21 single buffers to the middle of the die and the tree 65 levels deep.
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
-set cts_buffer_distance 160
 set cts_max_skew 0.2
 set hold_margin 0.1
+
+# global route
+# Repair on routed wires aims a little past zero, since setup reads better once extracted.
+# Slew and load keep a wider margin than at placement: extraction of the routed block read
+# up to a third over the limit on long nets that the estimates had passed.
+set route_setup_margin 0.05
+set route_slew_margin 25
+set route_cap_margin 25
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# detailed route
+set route_iterations 64
+
+# finish
+# Plain fill only: the kit's decap cells break rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

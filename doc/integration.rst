@@ -1,0 +1,68 @@
+Integration notes
+=================
+
+Waitara-SPS is delivered as one flat hard block, ``waitara_sps``, with its GDS, LEF,
+Liberty views for each corner, the routed netlist, SPEF and the constraints of both
+modes. This page lists what the chip's integration has to provide around it.
+
+Outline and pins
+----------------
+
+The block is an L: a bounding box of 5,056.32 x 3,160.08 um whose upper-right quarter,
+above and right of the inner corner at (2,528.16, 1,580.04), belongs to the MAC/PCS pair.
+Path A's pins sit on the notch's bottom edge and path B's on its inner edge, each in the
+MACs' bit order (``flow/pin_order.txt``), so the MAC outputs reach them without
+crossing. The output stream and ``out_ready`` are on the left edge, toward the
+decapsulator. ``clk_core``, ``rst_core_n`` and the scan pins are on the bottom edge.
+Signal pins are on Metal2 (horizontal edges) and Metal3 (vertical edges).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Budget the chip must meet
+   * - ``rx_a_*``, ``rx_b_*``
+     - ``clk_rx_a``, ``clk_rx_b`` (156.25 MHz, from the line)
+     - data valid 2.3 ns after the clock at the pin, held to the next edge
+   * - ``out_*`` and ``out_ready``
+     - ``clk_core`` (87.5 MHz)
+     - 5.7 ns of the period each way for the wire to the decapsulator
+   * - ``scan_*``
+     - any clock at 25 MHz
+     - 8 ns each way, in shift mode only
+
+Port budgets count from the mean arrival of the block's own clock tree, so the chip's
+clock for the decapsulator should be balanced to that arrival, which the timing views
+report. The three clocks are asynchronous to each other; the block holds every crossing
+inside itself.
+
+Resets and test
+---------------
+
+Each of ``rst_core_n``, ``rst_rx_a_n`` and ``rst_rx_b_n`` may be asserted at any time
+and must then be held low for at least 32 core cycles (366 ns) with all three clocks
+running. Their release is synchronized inside the block. For scan, drive ``scan_mode``
+and ``scan_en`` high, clock all three clock pins at 25 MHz and shift eight chains from
+``scan_in[i]`` to ``scan_out[i]`` (chains 0 to 5 on ``clk_core``, 6 on ``clk_rx_a``, 7
+on ``clk_rx_b``). In functional mode both must be tied low.
+
+Power
+-----
+
+The block's supplies are VDD and VSS. Its grid has Metal1 rails, Metal5 straps and
+vertical TopMetal1 straps (2.2 um wide, 75.6 um apart for each net), with Metal5
+stripes over the SRAMs. TopMetal2 holds nothing of the block and belongs to the chip's
+grid. The chip is expected to run horizontal TopMetal2 straps across the block, VDD and
+VSS alternating, each net every 150 um, and to join them to every TopMetal1 strap of the
+same net that they cross. The block's static IR drop is analysed with its supply fed at
+exactly those crossings (the feed points are in the ``[power]`` table of
+``signoff/waitara_sps.toml``, written by ``scripts/power_sources.py``). The drop in the
+chip's own TopMetal2 grid and bumps comes on top, so the chip must keep its share of the
+3% per-rail budget to what the block's sign-off leaves.
+
+Timing views
+------------
+
+Each corner's Liberty view is written in a session of its own, from constraints without
+the driving cells, so that the fast view carries the fast corner's clock-to-output.
