@@ -82,8 +82,16 @@ foreach inst [$block getInsts] {
 proc first_stage {inst} {
     set d_net [[$inst findITerm D] getNet]
     if {$d_net eq "NULL"} { return 1 }
+    # A tie behind buffers and inverters that repair added still makes a first stage.
     set driver [$d_net getFirstOutput]
-    if {$driver ne "NULL" && [string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]} { return 1 }
+    while {$driver ne "NULL"} {
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match "sg13g2_tie*" $master]} { return 1 }
+        if {![string match "sg13g2_buf_*" $master] && ![string match "sg13g2_inv_*" $master]} break
+        set in_net [[[$driver getInst] findITerm A] getNet]
+        if {$in_net eq "NULL"} { return 1 }
+        set driver [$in_net getFirstOutput]
+    }
     foreach start [get_fanin -to [get_pins "[get_full_name [get_cells [$inst getName]]]/D"] -startpoints_only -flat] {
         set start_inst [$::block findInst [get_full_name [$start instance]]]
         if {$start_inst eq "NULL"} continue
