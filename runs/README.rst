@@ -28,3 +28,43 @@ in this folder.
      -
      - 5.866 at 8
      - trial_synthesis.rst
+   * - clock tree without a buffer distance limit
+     -
+     - clock tree
+     - +0.53 (estimate)
+     - 0.00
+     - +0.10 (estimate)
+     -
+     -
+     - 6.339
+     - cts_tree_depth.rst
+   * - Metal5 core straps midway between rails
+     -
+     - power grid
+     -
+     -
+     -
+     -
+     -
+     -
+     - pdn_metal5_straps.rst
+   * - first routes, output ports buffered
+     -
+     - sign-off slack and electrical
+     - +0.531
+     - 0.00
+     - +0.031
+     - 95 edges over the cut capacity, none short of tracks
+     - 0 router violations
+     - 6.356
+     - route_first.rst
+   * - all ports buffered, whole sign-off
+     -
+     - sign-off
+     - +0.529
+     - 0.00
+     - +0.047
+     - 59 edges over the cut capacity, none short of tracks
+     - 0 router violations; main rules and two extra parts 0, the rest running
+     - 6.356
+     - signoff_first.rst
