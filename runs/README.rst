@@ -29,7 +29,7 @@ in this folder.
      - 5.866 at 8
      - trial_synthesis.rst
    * - clock tree without a buffer distance limit
-     -
+     - RTL 755e964
      - clock tree
      - +0.53 (estimate)
      - 0.00
@@ -39,7 +39,7 @@ in this folder.
      - 6.339
      - cts_tree_depth.rst
    * - Metal5 core straps midway between rails
-     -
+     - RTL 755e964
      - power grid
      -
      -
@@ -49,7 +49,7 @@ in this folder.
      -
      - pdn_metal5_straps.rst
    * - first routes, output ports buffered
-     -
+     - RTL 755e964
      - sign-off slack and electrical
      - +0.531
      - 0.00
@@ -59,7 +59,7 @@ in this folder.
      - 6.356
      - route_first.rst
    * - all ports buffered, whole sign-off
-     -
+     - RTL 755e964
      - sign-off
      - +0.529
      - 0.00
