@@ -294,6 +294,13 @@ holds at most 2,047 words, so a full ring is never taken for an empty one. A fra
 beat is never stored (no media frame is that short), so descriptors are at least two
 cycles apart.
 
+A region entry stays taken from the frame's store until the merge selector takes or
+drops its head (``release_valid`` with ``release_flow``), so a flow never holds more
+undecided copies on a path than its region size, and a freed entry can take a frame two
+cycles after the decision. The writer's spare register holds a whole word, since after a
+frame that ends in half a word, a frame that follows at once completes its words in odd
+cycles.
+
 The merge selector fetches descriptors for its head queues; a fetch is taken in an even
 cycle and the descriptor arrives four cycles later. A ring read is issued in an odd cycle
 and its word reaches the transport register three cycles later.
@@ -318,8 +325,9 @@ Some points the merge rules leave open are settled so:
 * A bad copy never clears the synchronized bit, however far behind it is. Rule 2 drops
   a copy 1 to 1,024 numbers behind whatever its verdict.
 * A number exactly 32,768 behind counts as more than 1,024 behind.
-* Rule 1 plays the head that sets the expected number in the same decision, and the
-  other path's copy of that number is taken as a duplicate.
+* Rule 1 and rule 3 act in one decision: the first due good head sets the expected
+  number, both heads holding it are taken, and A's copy is played when it is good, due
+  or not, while the other is dropped as a duplicate.
 * Rule 5 waits for the flow's next decision, two or three cycles later, if another head
   of the flow is dropped in the same decision.
 * A lone bad head holding the expected number is dropped without being counted.

@@ -30,6 +30,10 @@ module delay_line #(
   output logic                ev_overflow,
   output logic [4:0]          ev_overflow_flow,
 
+  // heads taken or dropped by the merge selector
+  input  logic                release_valid,
+  input  logic [4:0]          release_flow,
+
   // descriptor fetch
   input  logic                fetch_valid,
   input  logic [4:0]          fetch_flow,
@@ -69,6 +73,7 @@ module delay_line #(
   logic [9:0]       write_index [FLOWS];
   logic [9:0]       read_index [FLOWS];
   logic [10:0]      region_count [FLOWS];
+  logic [10:0]      region_held [FLOWS];
 
   logic       flow_full;
   logic       flow_live;
@@ -156,15 +161,17 @@ module delay_line #(
 
   // words waiting for their write slot
   // The end word of a frame with an odd number of beats completes in the cycle after
-  // the last full word, so it may have to wait behind it. Only such a one-beat word can
-  // land in the spare, which therefore keeps the lower half alone. A word that finds
-  // both taken counts as no room, which cannot happen at line rate.
+  // the last full word and waits behind it in the spare. The next frame's words then
+  // complete in odd cycles and keep passing through the spare until a gap, so the spare
+  // holds whole words. A word that finds both taken counts as no room, which cannot
+  // happen at line rate.
   logic         pending_valid;
   logic [10:0]  pending_address;
   logic [255:0] pending_data;
   logic         spare_valid;
   logic [10:0]  spare_address;
-  logic [127:0] spare_data;
+  logic [255:0] spare_data;
+  logic [255:0] beat_word;
   logic         pending_load;
   logic         pending_from_spare;
   logic         pending_from_beat;
@@ -172,6 +179,7 @@ module delay_line #(
   logic         pending_clk;
   logic         spare_clk;
 
+  assign beat_word          = {wr_data, beat_upper ? lower_beat : wr_data};
   assign queue_room         = ~(spare_valid & ~even_slot);
   assign pending_load       = word_done & (wr_eop ? frame_store : word_ok);
   assign pending_from_spare = even_slot & spare_valid;
@@ -203,14 +211,13 @@ module delay_line #(
   );
 
   always_ff @(posedge pending_clk) begin
-    pending_address      <= pending_from_spare ? spare_address : beat_address;
-    pending_data[127:0]  <= pending_from_spare ? spare_data : (beat_upper ? lower_beat : wr_data);
-    pending_data[255:128] <= wr_data;
+    pending_address <= pending_from_spare ? spare_address : beat_address;
+    pending_data    <= pending_from_spare ? spare_data : beat_word;
   end
 
   always_ff @(posedge spare_clk) begin
     spare_address <= beat_address;
-    spare_data    <= wr_data;
+    spare_data    <= beat_word;
   end
 
   // descriptor of a stored frame
@@ -263,17 +270,24 @@ module delay_line #(
   logic fetch_take;
   assign fetch_take = fetch_valid & even_slot;
 
+  // A descriptor leaves the memory when it is fetched, but its entry stays taken until
+  // the merge selector releases the head, so the region bounds every frame of the flow
+  // still waiting for its decision, head queue included.
   for (genvar f = 0; f < FLOWS; f++) begin : gen_region
     logic        added;
     logic        removed;
+    logic        released;
     logic [10:0] size;
     logic [10:0] count_next;
+    logic [10:0] held_next;
     logic [9:0]  write_next;
     logic [9:0]  read_next;
 
-    assign added   = store_new & (store_flow == 5'(f));
-    assign removed = fetch_take & (fetch_flow == 5'(f));
-    assign size    = flow_size[f*11 +: 11];
+    assign added     = store_new & (store_flow == 5'(f));
+    assign removed   = fetch_take & (fetch_flow == 5'(f));
+    assign released  = release_valid & (release_flow == 5'(f));
+    assign size      = flow_size[f*11 +: 11];
+    assign held_next = region_held[f] + 11'(added) - 11'(released);
 
     always_comb begin
       count_next = region_count[f] + 11'(added) - 11'(removed);
@@ -294,14 +308,16 @@ module delay_line #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         region_count[f] <= '0;
+        region_held[f]  <= '0;
         write_index[f]  <= '0;
         read_index[f]   <= '0;
         region_full[f]  <= 1'b0;
       end else begin
         region_count[f] <= count_next;
+        region_held[f]  <= held_next;
         write_index[f]  <= write_next;
         read_index[f]   <= read_next;
-        region_full[f]  <= count_next >= size;
+        region_full[f]  <= held_next >= size;
       end
     end
 

@@ -70,6 +70,8 @@ module merge_selector #(
   output logic                dec_played,
   output logic [1:0]          dec_duplicates,
   output logic [15:0]         dec_lost,
+  output logic                a_release,
+  output logic                b_release,
   output logic [FLOWS-1:0]    flow_idle,
 
   // egress unpacker
@@ -469,6 +471,7 @@ module merge_selector #(
   always_comb begin
     logic candidate_a;
     logic candidate_b;
+    logic from_b;
     logic due_candidate;
     logic late_a;
     logic late_b;
@@ -489,6 +492,7 @@ module merge_selector #(
     duplicates    = '0;
     candidate_a   = 1'b0;
     candidate_b   = 1'b0;
+    from_b        = 1'b0;
     due_candidate = 1'b0;
     late_a        = 1'b0;
     late_b        = 1'b0;
@@ -496,14 +500,19 @@ module merge_selector #(
     hold_b        = 1'b0;
 
     if (!s_synced) begin
-      // rule 1: the first due good head sets the expected number and plays
+      // rule 1: the first due good head sets the expected number
       candidate_a = s_valid_a & s_good_a & s_due_a;
       candidate_b = s_valid_b & s_good_b & s_due_b;
-      play_b      = candidate_b & ~(candidate_a & s_a_first);
+      from_b      = candidate_b & ~(candidate_a & s_a_first);
+      hold_a      = s_valid_a & (~from_b | s_same);
+      hold_b      = s_valid_b & (from_b | s_same);
+
+      // rule 3 on that number: A's copy plays when good, due or not
       play        = candidate_a | candidate_b;
+      play_b      = ~(hold_a & s_good_a);
       advance     = play;
-      take_a      = play & (~play_b | (s_valid_a & s_same));
-      take_b      = play & (play_b | (s_valid_b & s_same));
+      take_a      = play & hold_a;
+      take_b      = play & hold_b;
 
       // rule 4
       drop_a = s_valid_a & s_due_a & ~s_good_a & ~take_a;
@@ -595,6 +604,8 @@ module merge_selector #(
       dec_played     <= 1'b0;
       dec_duplicates <= '0;
       dec_lost       <= '0;
+      a_release      <= 1'b0;
+      b_release      <= 1'b0;
       reply_grant    <= 1'b0;
     end else begin
       dec_valid      <= decide;
@@ -602,6 +613,8 @@ module merge_selector #(
       dec_played     <= decide & play;
       dec_duplicates <= decide ? duplicates : 2'd0;
       dec_lost       <= decide ? lost : 16'd0;
+      a_release      <= pop_a;
+      b_release      <= pop_b;
       reply_grant    <= load_reply;
     end
   end

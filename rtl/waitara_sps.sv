@@ -272,6 +272,7 @@ module waitara_sps #(
   logic [10:0]         read_address;
   logic [10:0]         next_start;
   logic [10:0]         read_start;
+  logic [4:0]          dec_flow;
 
   logic                a_ev_overflow;
   logic [4:0]          a_ev_overflow_flow;
@@ -292,6 +293,7 @@ module waitara_sps #(
   logic [FLOWS*11-1:0] a_head_address;
   logic                a_next_busy;
   logic                a_read_busy;
+  logic                a_release;
 
   logic                b_ev_overflow;
   logic [4:0]          b_ev_overflow_flow;
@@ -312,6 +314,7 @@ module waitara_sps #(
   logic [FLOWS*11-1:0] b_head_address;
   logic                b_next_busy;
   logic                b_read_busy;
+  logic                b_release;
 
   delay_line #(
     .FLOWS (FLOWS)
@@ -334,6 +337,8 @@ module waitara_sps #(
     .flow_size        (flow_size),
     .ev_overflow      (a_ev_overflow),
     .ev_overflow_flow (a_ev_overflow_flow),
+    .release_valid    (a_release),
+    .release_flow     (dec_flow),
     .fetch_valid      (a_fetch_valid),
     .fetch_flow       (a_fetch_flow),
     .desc_valid       (a_desc_valid),
@@ -377,6 +382,8 @@ module waitara_sps #(
     .flow_size        (flow_size),
     .ev_overflow      (b_ev_overflow),
     .ev_overflow_flow (b_ev_overflow_flow),
+    .release_valid    (b_release),
+    .release_flow     (dec_flow),
     .fetch_valid      (b_fetch_valid),
     .fetch_flow       (b_fetch_flow),
     .desc_valid       (b_desc_valid),
@@ -405,7 +412,6 @@ module waitara_sps #(
   logic [511:0]        reply_data;
   logic [4:0]          reply_flow;
   logic                dec_valid;
-  logic [4:0]          dec_flow;
   logic                dec_played;
   logic [1:0]          dec_duplicates;
   logic [15:0]         dec_lost;
@@ -474,6 +480,8 @@ module waitara_sps #(
     .dec_played       (dec_played),
     .dec_duplicates   (dec_duplicates),
     .dec_lost         (dec_lost),
+    .a_release        (a_release),
+    .b_release        (b_release),
     .flow_idle        (flow_idle),
     .word_issue       (word_issue),
     .word_space       (word_space),
