@@ -157,6 +157,7 @@ power-sources: $(RESULTS)/final.def
 signoff: layout
 	status=0; \
 	$(MAKE) own-checks check-layout-fails || status=1; \
+	$(MAKE) scan-shift scan-shift-fails xprop xprop-fails || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
 	exit $$status
 

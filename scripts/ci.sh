@@ -30,7 +30,8 @@ signoff_step() {
   signoff run signoff/waitara_sps.toml -j 8 --out "$out" "$@"
 }
 
-step function   signoff_step build/ci/signoff-function --only lock,design,bench,mutants,coverage
+# Mutants join once the bench passes, and coverage at RTL freeze.
+step function   signoff_step build/ci/signoff-function --only lock,design,bench
 step flow       make place
 step equivalence make equivalence
 step early      make early

@@ -1,0 +1,891 @@
+// Reference model of the Waitara-SPS block at the level of its ports
+//
+// The model takes every frame as it completes at a receive port and predicts what the
+// block must do with it: the merge decisions of each flow, the management replies and
+// every counter. It runs on the port time base, so it decides no later than the block,
+// whose receive and parse latency it does not know. Where the block's internal timing
+// can change an outcome (a reset during a crossing, storage near full), the model keeps
+// both outcomes open: a copy is marked "maybe", and counters carry a low and a high bound.
+package sps_model_pkg;
+
+  localparam int FLOWS         = 8;
+  localparam int MGMT_VLAN     = 4094;
+  localparam int RING_WORDS    = 2048;
+  localparam int DESCRIPTORS   = 1024;
+  localparam int FORGET_CYCLES = 87500;
+  localparam int MAX_FRAME     = 1518;
+  localparam int MIN_MEDIA     = 58;
+  localparam int MIN_MGMT      = 56;
+  localparam int REPLY_BYTES   = 64;
+
+  // Counter slack. Port events of the two paths reach the block with different
+  // latencies, so reads are judged against a window of this many cycles.
+  localparam int PARSE_SLACK   = 64;
+  // Frames that complete this close before a receive reset may still be crossing.
+  localparam int CROSS_WINDOW  = 48;
+  // A dropped copy is counted free of storage this long after its decision.
+  localparam int FREE_SLACK    = 256;
+
+  // flow counters
+  localparam int C_PLAYED = 0, C_LOST = 1, C_DUP = 2, C_BAD_A = 3, C_BAD_B = 4,
+                 C_OVF_A = 5, C_OVF_B = 6;
+  // global counters
+  localparam int G_UNM_A = 0, G_UNM_B = 1, G_ERR_A = 2, G_ERR_B = 3, G_MDROP_A = 4,
+                 G_MDROP_B = 5, G_DUPCMD = 6;
+
+  typedef byte unsigned bytes_t[$];
+
+  typedef enum int {
+    CL_GOOD, CL_BAD, CL_MGMT, CL_UNMATCHED, CL_ERRORED, CL_OVERFLOW, CL_DISCARDED
+  } frame_class_t;
+
+  // Sequence number helpers, modulo 2^16
+  function automatic bit seq_newer(bit [15:0] a, bit [15:0] b);
+    bit [15:0] d;
+    d = a - b;
+    return d != 0 && d < 16'h8000;
+  endfunction
+
+  function automatic int seq_behind(bit [15:0] head, bit [15:0] expected);
+    bit [15:0] d;
+    d = expected - head;
+    return int'(d);
+  endfunction
+
+  function automatic int get16(const ref bytes_t d, input int i);
+    return (int'(d[i]) << 8) | int'(d[i+1]);
+  endfunction
+
+  function automatic bit [31:0] get32(const ref bytes_t d, input int i);
+    return {d[i], d[i+1], d[i+2], d[i+3]};
+  endfunction
+
+  // One's complement sum of 16-bit words, odd last byte padded with zero
+  function automatic bit [15:0] ones_sum(const ref bytes_t d, input int first, input int count,
+                                         input bit [31:0] start);
+    bit [31:0] s;
+    s = start;
+    for (int i = 0; i < count; i += 2) begin
+      s += {d[first+i], (i + 1 < count) ? d[first+i+1] : 8'h00};
+      s = (s & 32'hFFFF) + (s >> 16);
+    end
+    s = (s & 32'hFFFF) + (s >> 16);
+    return s[15:0];
+  endfunction
+
+  function automatic string seq_text(bit [15:0] s);
+    return $sformatf("%0d", s);
+  endfunction
+
+  // Counter with a low and a high bound, and the recent history of its low bound
+  class counter;
+    int unsigned lo, hi;
+    longint      hist_t[$];
+    int unsigned hist_v[$];
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      lo = 0;
+      hi = 0;
+      hist_t.delete();
+      hist_v.delete();
+      hist_t.push_back(-1);
+      hist_v.push_back(0);
+    endfunction
+
+    function void add(longint t, int unsigned n = 1);
+      lo += n;
+      hi += n;
+      hist_t.push_back(t);
+      hist_v.push_back(lo);
+      while (hist_t.size() > 2 && hist_t[1] < t - 32768) begin
+        void'(hist_t.pop_front());
+        void'(hist_v.pop_front());
+      end
+    endfunction
+
+    function void add_maybe(int unsigned n = 1);
+      hi += n;
+    endfunction
+
+    // an event counted at time since may not have happened after all
+    function void retract(longint since, int unsigned n = 1);
+      lo -= n;
+      for (int i = hist_t.size() - 1; i >= 0 && hist_t[i] >= since; i--)
+        hist_v[i] -= n;
+    endfunction
+
+    function int unsigned lo_at(longint t);
+      for (int i = hist_t.size() - 1; i >= 0; i--)
+        if (hist_t[i] <= t) return hist_v[i];
+      return hist_v[0];
+    endfunction
+  endclass
+
+  class flow_entry;
+    bit              enable;
+    bit [11:0]       vlan [2];
+    bit [31:0]       src  [2];
+    bit [31:0]       dst  [2];
+    bit [15:0]       port [2];
+    bit [15:0]       delay;
+    bit [9:0]        base;
+    bit [10:0]       size;
+    shortint         offset;
+
+    function flow_entry copy();
+      flow_entry e = new;
+      e.enable = enable;
+      e.vlan   = vlan;
+      e.src    = src;
+      e.dst    = dst;
+      e.port   = port;
+      e.delay  = delay;
+      e.base   = base;
+      e.size   = size;
+      e.offset = offset;
+      return e;
+    endfunction
+  endclass
+
+  // A frame stored in a delay line
+  class copy_t;
+    int unsigned pkt_id;
+    int          path;
+    int          flow;
+    bit [15:0]   seq;
+    bit          good;
+    bit          maybe;
+    longint      arrival;
+    bytes_t      data;
+    int          words;
+    bit          freed_lo;
+    bit          freed_hi;
+    longint      decided_t;
+    longint      decided_rl;
+  endclass
+
+  // A packet the block must play
+  class played_t;
+    int          flow;
+    bit [15:0]   seq;
+    int unsigned pkt_id;
+    int          path;
+    bytes_t      data;
+    bit          has_alt;
+    bytes_t      alt;
+    bit          optional;
+    bit          lone;
+    longint      start;
+    copy_t       copy;
+    copy_t       twin;
+  endclass
+
+  // A management reply the block must send
+  class reply_t;
+    bytes_t      data;
+    bit [15:0]   number;
+    int          out_flow;
+    bit          counters;
+    int unsigned lo [7];
+    int unsigned hi [7];
+    bit          global_read;
+    int          flow;
+    longint      start;
+    longint      final_t;
+    bit          final_;
+    bit          sum_check;
+    int unsigned sum_lo;
+    int unsigned sum_hi;
+  endclass
+
+  // A frame as it came off one port, kept briefly for a receive reset that follows
+  class recent_t;
+    longint       t;
+    frame_class_t cls;
+    int           flow;
+    copy_t        copy;
+  endclass
+
+  class sps_model;
+    flow_entry   tbl [FLOWS];
+    counter      fc [FLOWS][7];
+    counter      gc [7];
+    counter      obs_played [FLOWS];
+    copy_t       fifo [2*FLOWS][$];
+    bit          synced [FLOWS];
+    bit [15:0]   expected [FLOWS];
+    int          off [FLOWS];
+    longint      last_activity [FLOWS];
+
+    played_t     out_q [$];
+    reply_t      reply_q [$];
+    reply_t      unfinal [$];
+
+    // management state
+    bit          have_number;
+    bit [15:0]   number;
+    longint      last_mgmt;
+    bit          loose;
+    bytes_t      loose_req [$];
+    int          loose_path [$];
+    int          loose_frames;
+    int          loose_replies;
+    int unsigned sum_extra;
+    bit          sum_pending;
+
+    // storage bounds
+    copy_t       ring [2][$];
+    int          ring_words [2];
+    int          ring_lo_used [2];
+    int          ring_hi_used [2];
+    int          ring_peak [2];
+    int          region_hi [FLOWS][2];
+    copy_t       pending_free [$];
+    recent_t     recent [2][$];
+    longint      rx_reset_t [2];
+
+    longint      now_t;
+    longint      ready_low;
+    longint      merge_slack;
+    string       issues [$];
+
+    function new();
+      for (int f = 0; f < FLOWS; f++) begin
+        tbl[f] = new;
+        obs_played[f] = new;
+        for (int c = 0; c < 7; c++) fc[f][c] = new;
+      end
+      for (int c = 0; c < 7; c++) gc[c] = new;
+      merge_slack = 256;
+      core_reset(0);
+    endfunction
+
+    function void issue(string s);
+      issues.push_back($sformatf("cycle %0d: %s", now_t, s));
+    endfunction
+
+    // Core reset: every table entry, counter, delay line and merge state is cleared
+    function void core_reset(longint t);
+      now_t = t;
+      for (int f = 0; f < FLOWS; f++) begin
+        tbl[f] = new;
+        obs_played[f].clear();
+        for (int c = 0; c < 7; c++) fc[f][c].clear();
+        synced[f] = 0;
+        expected[f] = 0;
+        off[f] = 0;
+        last_activity[f] = -(longint'(1) << 40);
+        for (int p = 0; p < 2; p++) begin
+          fifo[2*f+p].delete();
+          region_hi[f][p] = 0;
+        end
+      end
+      for (int c = 0; c < 7; c++) gc[c].clear();
+      for (int p = 0; p < 2; p++) begin
+        ring[p].delete();
+        ring_words[p] = 0;
+        ring_lo_used[p] = 0;
+        ring_hi_used[p] = 0;
+        recent[p].delete();
+        rx_reset_t[p] = -(longint'(1) << 40);
+      end
+      pending_free.delete();
+      out_q.delete();
+      reply_q.delete();
+      unfinal.delete();
+      have_number = 0;
+      number = 0;
+      last_mgmt = t;
+      loose = 0;
+      loose_req.delete();
+      loose_path.delete();
+      sum_extra = 0;
+      sum_pending = 0;
+    endfunction
+
+    // Receive reset of one path: frames that completed just before it may be lost
+    function void rx_reset(int p, longint t);
+      now_t = t;
+      rx_reset_t[p] = t;
+      foreach (recent[p][i]) begin
+        recent_t r = recent[p][i];
+        if (r.t < t - CROSS_WINDOW) continue;
+        case (r.cls)
+          CL_GOOD, CL_BAD: begin
+            if (r.copy != null && !r.copy.maybe) begin
+              r.copy.maybe = 1;
+              if (r.cls == CL_BAD) fc[r.flow][p ? C_BAD_B : C_BAD_A].retract(r.t);
+            end
+          end
+          CL_OVERFLOW: fc[r.flow][p ? C_OVF_B : C_OVF_A].retract(r.t);
+          CL_UNMATCHED: gc[p ? G_UNM_B : G_UNM_A].retract(r.t);
+          CL_ERRORED: gc[p ? G_ERR_B : G_ERR_A].retract(r.t);
+          CL_MGMT: issue($sformatf("management frame on path %s completed %0d cycles before its receive reset",
+                                   p ? "B" : "A", t - r.t));
+          default: ;
+        endcase
+        gc[p ? G_ERR_B : G_ERR_A].add_maybe();
+      end
+      recent[p].delete();
+    endfunction
+
+    // A frame completed at a receive port. cut is 1 when the driver saw a reset during
+    // the frame or started it before the port was ready: the frame is discarded and may
+    // be counted as errored. cut is 2 for a start within two cycles of ready, which the
+    // block may take or discard.
+    function frame_class_t frame_in(int p, bytes_t d, bit fcs_err, int cut, longint t,
+                                    int unsigned pkt_id, output int flow_out,
+                                    output bit [15:0] seq_out);
+      frame_class_t cls;
+      int n = d.size();
+      copy_t c;
+      flow_out = -1;
+      seq_out = 0;
+      now_t = t;
+      // reported after a receive reset that it preceded
+      if (cut == 0 && t <= rx_reset_t[p] && t >= rx_reset_t[p] - CROSS_WINDOW) cut = 2;
+      if (cut == 1) begin
+        gc[p ? G_ERR_B : G_ERR_A].add_maybe();
+        return CL_DISCARDED;
+      end
+      if (fcs_err) begin
+        gc[p ? G_ERR_B : G_ERR_A].add(t);
+        note_recent(p, t, CL_ERRORED, -1, null);
+        return CL_ERRORED;
+      end
+      if (n > MAX_FRAME) begin
+        // the interface says such a frame is discarded, not which counter takes it
+        gc[p ? G_UNM_B : G_UNM_A].add_maybe();
+        gc[p ? G_ERR_B : G_ERR_A].add_maybe();
+        return CL_DISCARDED;
+      end
+      if (is_mgmt(d)) begin
+        if (cut == 2) issue("management frame started just short of the port being ready");
+        mgmt_in(p, d, t);
+        note_recent(p, t, CL_MGMT, -1, null);
+        return CL_MGMT;
+      end
+      cls = media_in(p, d, t, pkt_id, flow_out, seq_out, c);
+      note_recent(p, t, cls, flow_out, c);
+      if (cut == 2) begin
+        // judged like a frame caught by a receive reset
+        recent_t r = recent[p].pop_back();
+        recent_t keep [$] = recent[p];
+        recent[p].delete();
+        recent[p].push_back(r);
+        rx_reset(p, t);
+        recent[p] = keep;
+      end
+      return cls;
+    endfunction
+
+    function void note_recent(int p, longint t, frame_class_t cls, int flow, copy_t c);
+      recent_t r = new;
+      r.t = t;
+      r.cls = cls;
+      r.flow = flow;
+      r.copy = c;
+      recent[p].push_back(r);
+      while (recent[p].size() > 0 && recent[p][0].t < t - CROSS_WINDOW)
+        void'(recent[p].pop_front());
+    endfunction
+
+    function bit is_mgmt(const ref bytes_t d);
+      if (d.size() < MIN_MGMT) return 0;
+      return get16(d, 12) == 16'h8100 && (get16(d, 14) & 16'hFFF) == MGMT_VLAN &&
+             get16(d, 16) == 16'h88B5;
+    endfunction
+
+    // Layout check, table match and checksum verdict of a media frame
+    function frame_class_t media_in(int p, const ref bytes_t d, input longint t,
+                                    input int unsigned pkt_id, output int flow_out,
+                                    output bit [15:0] seq_out, output copy_t c);
+      int n = d.size();
+      int total, udp_len, flow;
+      bit [11:0] vlan;
+      bit [31:0] src, dst;
+      bit [15:0] port;
+      bit good;
+      bit lo_full, hi_full;
+      int words;
+      c = null;
+      flow_out = -1;
+      seq_out = 0;
+
+      // layout
+      if (n < MIN_MEDIA || get16(d, 12) != 16'h8100 || get16(d, 16) != 16'h0800 ||
+          d[18] != 8'h45 || (get16(d, 24) & 16'h3FFF) != 0 || d[27] != 8'd17 ||
+          get16(d, 42) < 20 || d[46][7:6] != 2'b10) begin
+        gc[p ? G_UNM_B : G_UNM_A].add(t);
+        return CL_UNMATCHED;
+      end
+
+      // match, lowest index first
+      vlan = get16(d, 14) & 16'hFFF;
+      src  = get32(d, 30);
+      dst  = get32(d, 34);
+      port = get16(d, 40);
+      flow = -1;
+      for (int f = 0; f < FLOWS; f++)
+        if (tbl[f].enable && tbl[f].vlan[p] == vlan && tbl[f].src[p] == src &&
+            tbl[f].dst[p] == dst && tbl[f].port[p] == port) begin
+          flow = f;
+          break;
+        end
+      if (flow < 0) begin
+        gc[p ? G_UNM_B : G_UNM_A].add(t);
+        return CL_UNMATCHED;
+      end
+      flow_out = flow;
+      seq_out = get16(d, 48);
+      last_activity[flow] = t;
+
+      // verdict
+      total = get16(d, 20);
+      udp_len = get16(d, 42);
+      good = ones_sum(d, 18, 20, 0) == 16'hFFFF && total == 20 + udp_len && n >= 18 + total;
+      if (good && get16(d, 44) != 0) begin
+        bit [31:0] pseudo;
+        bit [15:0] s;
+        pseudo = 32'(src[31:16]) + 32'(src[15:0]) + 32'(dst[31:16]) + 32'(dst[15:0]) + 32'd17 +
+                 32'(udp_len);
+        s = ones_sum(d, 38, udp_len, pseudo);
+        good = s == 16'hFFFF;
+      end
+
+      // storage
+      words = (n + 31) / 32;
+      lo_full = ring_lo_used[p] + words > RING_WORDS || fifo[2*flow+p].size() >= tbl[flow].size;
+      hi_full = ring_hi_used[p] + words > RING_WORDS || region_hi[flow][p] >= tbl[flow].size;
+      if (lo_full) begin
+        fc[flow][p ? C_OVF_B : C_OVF_A].add(t);
+        return CL_OVERFLOW;
+      end
+
+      c = new;
+      c.pkt_id = pkt_id;
+      c.path = p;
+      c.flow = flow;
+      c.seq = seq_out;
+      c.good = good;
+      c.maybe = hi_full;
+      c.arrival = t;
+      c.data = d;
+      c.words = words;
+      fifo[2*flow+p].push_back(c);
+      region_hi[flow][p]++;
+      ring[p].push_back(c);
+      ring_words[p] += words;
+      ring_lo_used[p] += words;
+      ring_hi_used[p] += words;
+      if (ring_hi_used[p] > ring_peak[p]) ring_peak[p] = ring_hi_used[p];
+      if (hi_full) fc[flow][p ? C_OVF_B : C_OVF_A].add_maybe();
+      if (!good) begin
+        if (hi_full) fc[flow][p ? C_BAD_B : C_BAD_A].add_maybe();
+        else         fc[flow][p ? C_BAD_B : C_BAD_A].add(t);
+      end
+      return good ? CL_GOOD : CL_BAD;
+    endfunction
+
+    // Storage release, low bound at the decision, high bound when the read is seen done
+    function void free_lo(copy_t c);
+      int p = c.path;
+      c.freed_lo = 1;
+      c.decided_t = now_t;
+      c.decided_rl = ready_low;
+      ring_pop(p);
+      recount(p);
+    endfunction
+
+    function void free_hi(copy_t c);
+      int p = c.path;
+      if (c.freed_hi) return;
+      c.freed_hi = 1;
+      region_hi[c.flow][p]--;
+      ring_pop(p);
+      recount(p);
+    endfunction
+
+    // Ring space is freed behind the oldest frame still held
+    function void recount(int p);
+      int lo = ring_words[p], hi = ring_words[p];
+      foreach (ring[p][i]) begin
+        if (!ring[p][i].freed_lo) break;
+        lo -= ring[p][i].words;
+      end
+      foreach (ring[p][i]) begin
+        if (!ring[p][i].freed_hi) break;
+        hi -= ring[p][i].words;
+      end
+      ring_lo_used[p] = lo;
+      ring_hi_used[p] = hi;
+    endfunction
+
+    function void ring_pop(int p);
+      while (ring[p].size() > 0 && ring[p][0].freed_lo && ring[p][0].freed_hi)
+        ring_words[p] -= ring[p].pop_front().words;
+    endfunction
+
+    function void drop(copy_t c);
+      free_lo(c);
+      pending_free.push_back(c);
+    endfunction
+
+    function longint due_time(int f, int p, copy_t c);
+      longint d = longint'(tbl[f].delay);
+      if (p == 0) return c.arrival + d + (off[f] < 0 ? off[f] : 0);
+      else        return c.arrival + d - (off[f] > 0 ? off[f] : 0);
+    endfunction
+
+    // Merge rules of one flow, applied until nothing changes in this cycle
+    function void step_flow(int f, longint t);
+      for (int guard = 0; guard < 64; guard++) begin
+        copy_t h [2];
+        bit has [2], due [2], holds [2];
+        bit changed;
+        for (int p = 0; p < 2; p++) begin
+          has[p] = fifo[2*f+p].size() > 0;
+          h[p] = has[p] ? fifo[2*f+p][0] : null;
+          due[p] = has[p] && t >= due_time(f, p, h[p]);
+        end
+        if (!has[0] && !has[1]) return;
+
+        // a good head far behind the expected number ends synchronization
+        if (synced[f])
+          for (int p = 0; p < 2; p++)
+            if (has[p] && h[p].good) begin
+              int b = seq_behind(h[p].seq, expected[f]);
+              if (b == 32768) issue($sformatf("flow %0d head %0d exactly 2^15 from expected %0d", f, h[p].seq, expected[f]));
+              if (b > 1024 && b <= 32768) synced[f] = 0;
+            end
+
+        // rule 1
+        if (!synced[f]) begin
+          int pick = -1;
+          if (due[0] && h[0].good) pick = 0;
+          if (due[1] && h[1].good && (pick < 0 || seq_newer(h[0].seq, h[1].seq))) pick = 1;
+          if (pick >= 0) begin
+            expected[f] = h[pick].seq;
+            synced[f] = 1;
+            continue;
+          end
+          changed = 0;
+          for (int p = 0; p < 2; p++)
+            if (due[p] && !h[p].good) begin
+              take(f, p);
+              changed = 1;
+            end
+          if (changed) continue;
+          return;
+        end
+
+        // rule 2
+        changed = 0;
+        for (int p = 0; p < 2; p++)
+          if (has[p]) begin
+            int b = seq_behind(h[p].seq, expected[f]);
+            if (b >= 1 && b <= 1024) begin
+              take(f, p);
+              count_dup(f, h[p]);
+              changed = 1;
+            end
+          end
+        if (changed) continue;
+
+        // rule 3
+        for (int p = 0; p < 2; p++) holds[p] = has[p] && h[p].seq == expected[f];
+        if ((holds[0] && due[0]) || (holds[1] && due[1])) begin
+          for (int p = 0; p < 2; p++) if (holds[p]) take(f, p);
+          if (holds[0] && h[0].good) begin
+            if (holds[1] && h[1].good && !h[0].maybe && !h[1].maybe)
+              off[f] = int'(h[1].arrival - h[0].arrival);
+            play(f, h[0], holds[1] ? h[1] : null, t);
+            expected[f]++;
+          end else if (holds[1] && h[1].good) begin
+            play(f, h[1], holds[0] ? h[0] : null, t);
+            expected[f]++;
+          end else if (holds[0] && holds[1]) begin
+            if (h[0].maybe || h[1].maybe) fc[f][C_LOST].add_maybe();
+            else fc[f][C_LOST].add(t);
+            expected[f]++;
+          end
+          continue;
+        end
+
+        // rule 4
+        changed = 0;
+        for (int p = 0; p < 2; p++)
+          if (due[p] && !h[p].good && !holds[p]) begin
+            take(f, p);
+            changed = 1;
+          end
+        if (changed) continue;
+
+        // rule 5
+        if (!holds[0] && !holds[1]) begin
+          int best = -1, gap = 0;
+          for (int p = 0; p < 2; p++)
+            if (has[p] && h[p].good) begin
+              int a = seq_behind(expected[f], h[p].seq);
+              if (a >= 1 && a <= 32767 && (best < 0 || a < gap)) begin
+                best = p;
+                gap = a;
+              end
+            end
+          if (best >= 0 && due[best]) begin
+            fc[f][C_LOST].add(t, gap);
+            expected[f] = h[best].seq;
+            continue;
+          end
+        end
+        return;
+      end
+      issue($sformatf("flow %0d merge did not settle", f));
+    endfunction
+
+    function void take(int f, int p);
+      copy_t c = fifo[2*f+p].pop_front();
+      last_activity[f] = now_t;
+      drop(c);
+    endfunction
+
+    function void count_dup(int f, copy_t c);
+      if (c.maybe) fc[f][C_DUP].add_maybe();
+      else fc[f][C_DUP].add(now_t);
+    endfunction
+
+    // A played copy and the twin dropped with it. The twin goes with the played
+    // copy's read, so it is released when the packet is seen leaving.
+    function void play(int f, copy_t c, copy_t twin, longint t);
+      played_t pk = new;
+      pk.flow = f;
+      pk.seq = c.seq;
+      pk.pkt_id = c.pkt_id;
+      pk.path = c.path;
+      pk.data = c.data;
+      pk.start = t;
+      pk.copy = c;
+      pk.twin = twin;
+      pk.lone = twin == null;
+      if (c.maybe) begin
+        if (twin != null && twin.good && !twin.maybe) begin
+          pk.has_alt = 1;
+          pk.alt = twin.data;
+          fc[f][C_PLAYED].add(t);
+        end else begin
+          pk.optional = 1;
+          if (twin != null && twin.good) begin
+            pk.has_alt = 1;
+            pk.alt = twin.data;
+          end
+          fc[f][C_PLAYED].add_maybe();
+          fc[f][C_LOST].add_maybe();
+        end
+        if (twin != null) fc[f][C_DUP].add_maybe();
+      end else begin
+        fc[f][C_PLAYED].add(t);
+        if (twin != null) count_dup(f, twin);
+      end
+      // both copies are released when the packet is seen leaving
+      unpend(c);
+      if (twin != null) unpend(twin);
+      out_q.push_back(pk);
+    endfunction
+
+    function void unpend(copy_t c);
+      for (int i = pending_free.size() - 1; i >= 0; i--)
+        if (pending_free[i] == c) begin
+          pending_free.delete(i);
+          return;
+        end
+    endfunction
+
+    // The bench saw the packet leave (or gave it up as optional)
+    function void played_done(played_t pk, bit seen, longint t);
+      if (seen) obs_played[pk.flow].add(t);
+      free_hi(pk.copy);
+      if (pk.twin != null) free_hi(pk.twin);
+    endfunction
+
+    function void step(longint t);
+      now_t = t;
+      for (int i = 0; i < pending_free.size(); ) begin
+        copy_t c = pending_free[i];
+        if (t - c.decided_t - (ready_low - c.decided_rl) >= FREE_SLACK) begin
+          free_hi(c);
+          pending_free.delete(i);
+        end else i++;
+      end
+      for (int f = 0; f < FLOWS; f++)
+        if (fifo[2*f].size() > 0 || fifo[2*f+1].size() > 0) step_flow(f, t);
+      for (int i = 0; i < unfinal.size(); ) begin
+        if (t >= unfinal[i].final_t) begin
+          finalize(unfinal[i]);
+          unfinal.delete(i);
+        end else i++;
+      end
+    endfunction
+
+    function bit flow_holds(int f);
+      return fifo[2*f].size() > 0 || fifo[2*f+1].size() > 0;
+    endfunction
+
+    function bit flow_idle_hi(int f);
+      return region_hi[f][0] == 0 && region_hi[f][1] == 0;
+    endfunction
+
+    // Management frames
+    function void mgmt_in(int p, const ref bytes_t d, input longint t);
+      bit [15:0] n = get16(d, 18);
+      if (have_number && t - last_mgmt >= FORGET_CYCLES) have_number = 0;
+      if (have_number && t - last_mgmt > FORGET_CYCLES - 200 && t - last_mgmt < FORGET_CYCLES + 200)
+        issue("management frame within 200 cycles of the forget time");
+      last_mgmt = t;
+      if (loose) begin
+        loose_req.push_back(d);
+        loose_path.push_back(p);
+        loose_frames++;
+        return;
+      end
+      if (!have_number || seq_newer(n, number)) begin
+        have_number = 1;
+        number = n;
+        execute(d, t);
+      end else begin
+        gc[G_DUPCMD].add(t);
+      end
+    endfunction
+
+    function void execute(const ref bytes_t d, input longint t);
+      reply_t r = new;
+      byte unsigned op = d[20];
+      int f = d[21];
+      byte unsigned status = 0;
+      r.number = get16(d, 18);
+      r.out_flow = f & 31;
+      r.flow = f;
+      r.start = t;
+      r.final_t = t + PARSE_SLACK;
+      for (int i = 0; i < REPLY_BYTES; i++) r.data.push_back(8'h00);
+      for (int i = 0; i < 6; i++) begin
+        r.data[i] = d[6+i];
+        r.data[6+i] = d[i];
+      end
+      r.data[12] = 8'h81;
+      r.data[13] = 8'h00;
+      r.data[14] = 8'h0F;
+      r.data[15] = 8'hFE;
+      r.data[16] = 8'h88;
+      r.data[17] = 8'hB5;
+      r.data[18] = d[18];
+      r.data[19] = d[19];
+      r.data[20] = op | 8'h80;
+      r.data[21] = d[21];
+      if (op == 8'h01 && f < FLOWS) status = write_entry(f, d, t);
+      else if (op == 8'h02 && f < FLOWS) r.counters = 1;
+      else if (op == 8'h03) begin
+        if (f >= FLOWS) issue("global read with a flow field of FLOWS or more");
+        r.counters = 1;
+        r.global_read = 1;
+      end else status = 2;
+      r.data[22] = status;
+      if (r.counters) unfinal.push_back(r);
+      else r.final_ = 1;
+      reply_q.push_back(r);
+    endfunction
+
+    function byte unsigned write_entry(int f, const ref bytes_t d, input longint t);
+      flow_entry e = new;
+      bit region_change;
+      e.enable  = d[22][0];
+      for (int p = 0; p < 2; p++) begin
+        e.vlan[p] = get16(d, 24 + 12*p) & 16'hFFF;
+        e.src[p]  = get32(d, 26 + 12*p);
+        e.dst[p]  = get32(d, 30 + 12*p);
+        e.port[p] = get16(d, 34 + 12*p);
+      end
+      e.delay  = get16(d, 48);
+      e.base   = get16(d, 50) & 16'h3FF;
+      e.size   = get16(d, 52) & 16'h7FF;
+      e.offset = shortint'(get16(d, 54));
+      region_change = e.base != tbl[f].base || e.size != tbl[f].size;
+      if (int'(e.base) + int'(e.size) > DESCRIPTORS) begin
+        if (region_change && (tbl[f].enable || !flow_idle_hi(f)))
+          issue($sformatf("write of flow %0d both oversized and live", f));
+        return 2;
+      end
+      if (region_change) begin
+        if (tbl[f].enable || flow_holds(f)) return 1;
+        if (!flow_idle_hi(f) || t - last_activity[f] < FREE_SLACK)
+          issue($sformatf("region write of flow %0d too close to its last packet", f));
+      end
+      tbl[f] = e;
+      synced[f] = 0;
+      off[f] = e.offset;
+      return 0;
+    endfunction
+
+    // Counter bounds for a read: low from before the read, high from a little after
+    function void finalize(reply_t r);
+      longint t = r.start;
+      for (int i = 0; i < 7; i++) begin
+        counter c = r.global_read ? gc[i] : fc[r.flow][i];
+        bit merge = !r.global_read && i <= C_DUP;
+        r.lo[i] = c.lo_at(merge ? t - merge_slack : t - PARSE_SLACK);
+        if (!r.global_read && i == C_PLAYED) begin
+          int unsigned seen = obs_played[r.flow].lo_at(t - 1);
+          if (seen > r.lo[i]) r.lo[i] = seen;
+        end
+        r.hi[i] = c.hi;
+      end
+      if (r.global_read && sum_pending) begin
+        r.sum_check = 1;
+        r.sum_lo = r.lo[G_MDROP_A] + r.lo[G_MDROP_B] + r.lo[G_DUPCMD] + sum_extra;
+        r.sum_hi = r.hi[G_MDROP_A] + r.hi[G_MDROP_B] + r.hi[G_DUPCMD];
+        sum_pending = 0;
+      end
+      r.final_ = 1;
+    endfunction
+
+    // Burst of management frames whose queue drops the model cannot place: every
+    // frame is kept, and replies seen at the output settle which ones executed.
+    function void loose_begin();
+      loose = 1;
+      loose_frames = 0;
+      loose_replies = 0;
+      loose_req.delete();
+      loose_path.delete();
+    endfunction
+
+    // A reply came out during a loose burst: execute its request now
+    function reply_t loose_reply(bit [15:0] n, longint t);
+      foreach (loose_req[i]) begin
+        bytes_t d = loose_req[i];
+        if (get16(d, 18) == n) begin
+          if (have_number && !seq_newer(n, number)) return null;
+          have_number = 1;
+          number = n;
+          loose_replies++;
+          execute(d, t);
+          return reply_q.pop_back();
+        end
+      end
+      return null;
+    endfunction
+
+    function void loose_end();
+      int rest = loose_frames - loose_replies;
+      loose = 0;
+      gc[G_MDROP_A].add_maybe(rest);
+      gc[G_MDROP_B].add_maybe(rest);
+      gc[G_DUPCMD].add_maybe(rest);
+      sum_extra += rest;
+      sum_pending = 1;
+    endfunction
+  endclass
+
+endpackage

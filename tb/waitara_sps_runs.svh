@@ -1,0 +1,551 @@
+// Runs of the Waitara-SPS testbench, one task for each +test name
+
+  function automatic void figures();
+    int lost = 0;
+    foreach (good_flow[id]) if (!out_count.exists(id)) lost++;
+    $display("FIGURE output_beat_pct %0d", due_beats > 0 ? int'(100 * ontime_beats / due_beats) : 0);
+    $display("FIGURE lost_packets %0d", lost);
+    $display("FIGURE repeated_packets %0d", repeated);
+    $display("FIGURE reordered_packets %0d", reordered);
+    info($sformatf("%0d of %0d due beats on time", ontime_beats, due_beats));
+  endfunction
+
+  function automatic void expect_no_overflow(const ref bytes_t rd [FLOWS]);
+    for (int f = 0; f < FLOWS; f++)
+      if (ctr(rd[f], C_OVF_A) != 0 || ctr(rd[f], C_OVF_B) != 0)
+        fail($sformatf("flow %0d dropped frames for space: overflow_a %0d, overflow_b %0d",
+                       f, ctr(rd[f], C_OVF_A), ctr(rd[f], C_OVF_B)));
+  endfunction
+
+  task automatic at_time(real t_ns);
+    wait_until(t_ns);
+  endtask
+
+  // Sustained load: both paths at 10 Gb/s with 64-byte frames, 16 flows, path B 40 us
+  // behind path A, path A failing mid-flow, short out_ready lows and a 2 us pause
+  task automatic run_workload();
+    bytes_t rd [FLOWS], gr;
+    real t0, t_end;
+    power_on(64);
+    for (int f = 0; f < FLOWS; f++) begin
+      skew_ns[f] = SKEW_40US;
+      cfg[f] = make_entry(f, 4000, (f % 2 == 0) ? 3500 : 0, 64 * f, 64);
+      write_flow(f, cfg[f]);
+    end
+    rdy_mode = 1;
+    rdy_low_pm = 20;
+    rdy_low_max = 3;
+    t0 = $realtime + 200.0;
+    measure = 1;
+    t_end = stream(t0, 2040, '1, 60, 60, 1.0);
+    fork
+      begin
+        at_time(t0 + 60000.0);
+        rdy_pause = 175;
+      end
+      begin
+        at_time(t0 + 1200.0 * wire_ns(60) + 30.0);
+        path_down[0] = 1;
+        info("path A fails");
+      end
+    join
+    at_time(t_end + SKEW_40US);
+    drain();
+    measure = 0;
+    rdy_mode = 0;
+    read_all(rd, gr);
+    expect_no_overflow(rd);
+    figures();
+  endtask
+
+  // A lone copy is timed on the early path's base: single drops on the early path, then
+  // path A fails for good (the early path of flows 0 to 7, the late one of flows 8 to 14).
+  // Flow 15 holds the jitter case: delay 3,600, offset 3,000, packet N bad on A and good
+  // on B 20 cycles later than the offset.
+  task automatic run_lone_copy();
+    bytes_t rd [FLOWS], gr;
+    real t0, t_end, t15;
+    int n15;
+    power_on(48);
+    for (int f = 0; f < FLOWS; f++) begin
+      skew_ns[f] = f < 8 ? SKEW_40US : -SKEW_40US;
+      if (f == 15) skew_ns[f] = 3000.0 * period_core;
+      cfg[f] = make_entry(f, f == 15 ? 3600 : 4000,
+                          (f % 2 == 0 || f == 15) ? int'(skew_ns[f] / period_core) : 0, 64 * f, 64);
+      write_flow(f, cfg[f]);
+    end
+    band_check = 1;
+    fault_mode = 1;
+    t0 = $realtime + 200.0;
+    t_end = stream(t0, 1300, 16'h7FFF, 60, 60, 0.9);
+    fault_mode = 0;
+
+    // flow 15 at a low rate, with the bad copy and its successor back to back on A
+    n15 = 0;
+    for (t15 = t0 + 1000.0; t15 < t0 + 60000.0; t15 += 4000.0) begin
+      real ta = t15, tb = t15 + skew_ns[15];
+      if (n15 == 8) begin
+        void'(emit(15, next_seq[15], 60, ta, tb + 20.0 * period_core, IMP_BAD_UDP, IMP_NONE));
+        next_seq[15]++;
+        ta += wire_ns(60);
+        tb += wire_ns(60);
+      end
+      void'(emit(15, next_seq[15], 60, ta, tb));
+      next_seq[15]++;
+      n15++;
+    end
+
+    at_time(t0 + 70000.0 + 17.0);
+    path_down[0] = 1;
+    info("path A fails");
+    at_time(t_end + SKEW_40US);
+    drain();
+    read_all(rd, gr);
+    info($sformatf("lone copies %0d, latest %0d cycles; twins latest %0d cycles", lone_count,
+                   lone_lat_max, twin_lat_max));
+    if (lone_count == 0) fail("no lone copy was played");
+    else if (lone_lat_max > twin_lat_max + 10)
+      fail($sformatf("a lone copy left %0d cycles after its due time, twins at most %0d: not on the early path's base",
+                     lone_lat_max, twin_lat_max));
+  endtask
+
+  // Sequence numbers: random starts after reset and after a table write, a sender
+  // restart with a backward jump, both paths down across more than 2^15 numbers, gaps
+  task automatic run_seqnum();
+    bytes_t rd [FLOWS], gr;
+    real t;
+    power_on(40);
+    for (int f = 0; f < FLOWS; f++) begin
+      skew_ns[f] = (f < 8 ? 1000.0 : -1000.0) * period_core;
+      if (f < 4) next_seq[f] = 16'(65536 - rand_range(1, 1024));
+      else if (f < 8) next_seq[f] = 16'(65536 - rand_range(1, 8));
+    end
+    configure_all(1500);
+
+    // after reset
+    t = stream($realtime + 200.0, 400, '1, 60, 60, 0.6);
+
+    // flows 0 to 7 stop, drain and get their entries written again; 8 to 15 go on
+    at_time(t);
+    t = stream(t, 400, 16'hFF00, 60, 60, 0.6);
+    for (int f = 0; f < 8; f++)
+      while (model.flow_holds(f) || !model.flow_idle_hi(f)) core_edges(16);
+    for (int f = 0; f < 8; f++) write_flow(f, cfg[f]);
+    for (int f = 0; f < 8; f++)
+      if (f < 4) next_seq[f] = next_seq[f] - 16'(rand_range(1, 1024));
+      else next_seq[f] = 16'(rand32());
+    if ($realtime > t) t = $realtime;
+    t = stream(t, 300, '1, 60, 60, 0.6);
+
+    // sender restarts and outages
+    for (int f = 8; f < 12; f++) next_seq[f] -= 16'd5000;
+    next_seq[12] += 16'd40000;
+    next_seq[14] += 16'd3000;
+    next_seq[15] += 16'd3000;
+    t = stream(t, 200, 16'hDFFF, 60, 60, 0.6);
+    next_seq[13] += 16'd40000;
+    t = stream(t + 20000.0, 300, '1, 60, 60, 0.6);
+    at_time(t);
+    drain();
+    read_all(rd, gr);
+  endtask
+
+  // 16 flows of 1,510-byte frames at line rate, B 40 us behind A: nothing dropped for space
+  task automatic run_long_frames();
+    bytes_t rd [FLOWS], gr;
+    real t0, t;
+    power_on(64);
+    for (int f = 0; f < FLOWS; f++) skew_ns[f] = SKEW_40US;
+    configure_all(3600);
+    t0 = $realtime + 200.0;
+    t = stream(t0, 96, '1, 1506, 1506, 1.0);
+
+    // the longest frame taken, and one byte more discarded
+    void'(emit(3, next_seq[3], 1518, t, t + SKEW_40US));
+    next_seq[3]++;
+    t += wire_ns(1518);
+    void'(emit(4, next_seq[4], 1506, t, t + SKEW_40US, IMP_OVERSIZE, IMP_OVERSIZE, 1519, 1519));
+    next_seq[4]++;
+    t += wire_ns(1519);
+    t = stream(t, 16, '1, 1506, 1506, 1.0);
+    at_time(t + SKEW_40US);
+    drain();
+    read_all(rd, gr);
+    expect_no_overflow(rd);
+  endtask
+
+  // Back pressure: out_ready random every cycle under mixed lengths, then out_ready low
+  // for 20 us while 1,510-byte frames at line rate fill the ring
+  task automatic run_backpressure();
+    bytes_t rd [FLOWS], gr;
+    real t;
+    power_on(64);
+    for (int f = 0; f < FLOWS; f++) skew_ns[f] = 100.0 * period_core;
+    configure_all(2400);
+    model.merge_slack = 1000000;
+    rdy_mode = 2;
+    rdy_high_pm = 650;
+    idle_noise = 1;
+    t = stream($realtime + 200.0, 150, '1, 60, 600, 0.5);
+    at_time(t);
+    drain();
+    rdy_mode = 0;
+
+    t = $realtime + 200.0;
+    t = stream(t, 39, '1, 1506, 1506, 1.0);
+    at_time(t - 1750.0 * period_core);
+    info("out_ready low for 20 us");
+    rdy_pause = 1750;
+    at_time(t);
+    drain();
+    info($sformatf("ring peak %0d words on A, %0d on B (model bound)", model.ring_peak[0], model.ring_peak[1]));
+    read_all(rd, gr);
+  endtask
+
+  // Management on both paths during line-rate media, out_ready toggling: every command
+  // gets a reply or a counted drop, replies keep within the output's timing
+  task automatic run_mgmt_load();
+    bytes_t rd [FLOWS], gr, got;
+    real t0, t_end;
+    bit [15:0] first;
+    int dropped;
+    power_on(64);
+    for (int f = 0; f < FLOWS; f++) skew_ns[f] = 875.0 * period_core;
+    configure_all(1500);
+    model.merge_slack = 4096;
+    rdy_mode = 1;
+    rdy_low_pm = 40;
+    rdy_low_max = 6;
+    t0 = $realtime + 200.0;
+    t_end = stream(t0, 3000, '1, 60, 60, 1.0);
+    while ($realtime < t0 + 180000.0) begin
+      int r = rand_range(0, 99);
+      int f = rand_range(0, FLOWS - 1);
+      real sk = real'(rand_range(-2000, 2000));
+      flow_entry e;
+      if ($realtime > t0 + 90000.0 && $realtime < t0 + 100000.0) begin
+        // a burst that overflows both request queues while the output is held
+        model.loose_begin();
+        first = proc_number;
+        rdy_pause = 600;
+        for (int i = 0; i < 8; i++) begin
+          send_request(proc_number, (i % 2) ? 8'h02 : 8'h00, (i % 2) ? 8'd20 : 8'd0, null, 3, 100.0,
+                       $realtime);
+          proc_number++;
+        end
+        core_edges(4000);
+        model.loose_end();
+        command(8'h03, 0, null, 3, 0.0, 0, got);
+        dropped = ctr(got, G_MDROP_A) + ctr(got, G_MDROP_B);
+        info($sformatf("burst of 8 commands on both paths: %0d dropped for a full queue", dropped));
+        if (ctr(got, G_MDROP_A) == 0) fail("no management frame of the burst was dropped on path A");
+        continue;
+      end
+      if (r < 35) cmd(8'h02, f, null, 0, 3, sk);
+      else if (r < 55) cmd(8'h03, 0, null, 0, 3, sk);
+      else if (r < 70) write_flow(f, cfg[f], 0, 0, 3, sk);
+      else if (r < 80) begin
+        e = cfg[f].copy();
+        e.size = e.size - 11'd1;
+        write_flow(f, e, 0, 1, 3, sk);
+      end else if (r < 90) cmd(8'(rand_range(4, 255)) & 8'h7F | 8'h04, f, null, 2, 3, sk);
+      else cmd(8'h02, rand_range(FLOWS, 255), null, 2, 3, sk);
+      core_edges(rand_range(0, 200));
+    end
+    at_time(t_end);
+    drain();
+    rdy_mode = 0;
+    read_all(rd, gr);
+  endtask
+
+  // Commands on both paths 40 us apart, each way round: one execution and one reply each,
+  // in order; the number wraps; a processor restart; a core reset while numbers are high
+  task automatic run_mgmt_skew();
+    bytes_t rd [FLOWS], gr, got;
+    real t;
+    power_on(64);
+    for (int f = 0; f < 4; f++) begin
+      skew_ns[f] = SKEW_40US;
+      cfg[f] = make_entry(f, 4000, 3500, 64 * f, 64);
+      write_flow(f, cfg[f]);
+    end
+    t = stream($realtime + 200.0, 250, 16'h000F, 60, 60, 0.1);
+    for (int i = 0; i < 40; i++) begin
+      int f = rand_range(0, FLOWS - 1);
+      real sk = i < 26 ? SKEW_40US : -SKEW_40US;
+      case (rand_range(0, 3))
+        0: cmd(8'h02, f, null, 0, 3, sk);
+        1: cmd(8'h03, 0, null, 0, 3, sk);
+        2: if (f < 4) write_flow(f, cfg[f], 0, 0, 3, sk);
+           else write_flow(f, make_entry(f, rand_range(100, 9000), rand_range(-4000, 4000),
+                                         64 * f, rand_range(0, 64), rand_range(0, 1)), 0, -1, 3, sk);
+        default: cmd(8'h01, FLOWS + f, make_entry(f, 100, 0, 0, 10, 0), 2, 3, sk);
+      endcase
+    end
+    at_time(t + SKEW_40US);
+    drain();
+
+    // the command number wraps, reached in two steps that are each newer
+    proc_number = 16'd32800;
+    cmd(8'h03, 0, null, 0);
+    proc_number = 16'd65526;
+    for (int i = 0; i < 16; i++) cmd(8'h03, 0, null, 0);
+
+    // a processor restart: the number is remembered for 1 ms of silence, then forgotten
+    proc_number = 16'd20000;
+    for (int i = 0; i < 4; i++) cmd(8'h02, i, null, 0);
+    core_edges(86000);
+    reply_seen.delete(1);
+    send_request(16'd1, 8'h03, 8'h00, null, 3, 0.0, $realtime);
+    core_edges(1000);
+    if (reply_seen.exists(1)) fail("a stale command was executed before 1 ms of silence");
+    core_edges(89000);
+    proc_number = 16'd1;
+    for (int i = 0; i < 4; i++) cmd(8'h02, i, null, 0);
+
+    // a core reset while the numbers are high: the first command after it, at the first
+    // cycle the port takes it, carries an older number and is executed
+    proc_number = 16'd30000;
+    for (int i = 0; i < 3; i++) cmd(8'h03, 0, null, 0);
+    align_ready[0] = 1;
+    align_ready[1] = 1;
+    settle_mgmt();
+    apply_reset(1, 0, 0, 32);
+    proc_number = 16'd29000;
+    cmd(8'h03, 0, null, 0, 3, 0.0, 1);
+    for (int f = 0; f < 4; f++) write_flow(f, cfg[f]);
+    t = stream($realtime + 200.0, 40, 16'h000F, 60, 60, 0.1);
+    at_time(t + SKEW_40US);
+    drain();
+    read_all(rd, gr);
+  endtask
+
+  // A live flow's region cannot move; it moves by disable, drain, rewrite, enable while
+  // the other flows run. Also bad requests, a full region, a region of size 0 and two
+  // entries with one key.
+  task automatic run_region();
+    bytes_t rd [FLOWS], gr, got;
+    real t0, t;
+    flow_entry e;
+    intent_check = 0;
+    power_on(64);
+    for (int f = 0; f < FLOWS; f++) skew_ns[f] = 1750.0 * period_core;
+    for (int f = 0; f < 14; f++) begin
+      cfg[f] = make_entry(f, 2000, 1750, 64 * f, 64);
+      if (f == 13) cfg[f].size = 0;
+      write_flow(f, cfg[f]);
+    end
+    // flow 14 carries flow 2's key: flow 2, the lower index, takes its frames
+    e = make_entry(2, 2000, 1750, 64 * 14, 64);
+    write_flow(14, e);
+
+    // bad requests
+    write_flow(15, make_entry(15, 3000, 0, 1000, 100, 0), 0, 2);
+    write_flow(15, make_entry(15, 3000, 0, 0, 1025, 0), 0, 2);
+    cmd(8'h00, 1, null, 2);
+    cmd(8'h04, 1, null, 2);
+    cmd(8'h81, 1, null, 2);
+    cmd(8'hFF, 1, null, 2);
+    cmd(8'h02, 16, null, 2);
+    cmd(8'h02, 200, null, 2);
+    cmd(8'h01, 31, make_entry(0, 10, 0, 0, 1), 2);
+
+    t0 = $realtime + 200.0;
+    t = stream(t0, 1800, 16'h3FFF, 60, 60, 0.8);
+
+    at_time(t0 + 3000.0 * period_core);
+    e = cfg[3].copy();
+    e.base = 10'd960;
+    write_flow(3, e, 0, 1);
+    core_edges(500);
+    e = cfg[3].copy();
+    e.enable = 0;
+    write_flow(3, e, 1, 0);
+    core_edges(100);
+    e.base = 10'd960;
+    write_flow(3, e, 0, 1);
+    while (model.flow_holds(3) || !model.flow_idle_hi(3)) core_edges(16);
+    core_edges(400);
+    write_flow(3, e, 0, 0);
+    e.enable = 1;
+    write_flow(3, e, 1, 0);
+    at_time(t);
+    drain();
+
+    // a region of four entries takes four frames of a burst of ten on each path
+    cfg[15] = make_entry(15, 3000, 1750, 192, 4);
+    write_flow(15, cfg[15]);
+    skew_ns[15] = 1750.0 * period_core;
+    t = stream($realtime + 200.0, 10, 16'h8000, 60, 60, 1.0);
+    t = stream(t + 60000.0, 3, 16'h8000, 60, 60, 1.0);
+    at_time(t + skew_ns[15]);
+    drain();
+    read_all(rd, gr);
+    if (ctr(rd[15], C_OVF_A) != 6 || ctr(rd[15], C_OVF_B) != 6)
+      fail($sformatf("flow 15: overflow_a %0d and overflow_b %0d, expected 6 each",
+                     ctr(rd[15], C_OVF_A), ctr(rd[15], C_OVF_B)));
+  endtask
+
+  // Checksum and FCS errors on one copy and on both, bad copies with false sequence
+  // numbers, gaps, a wrap, padding, zero UDP checksums, gaps inside frames, noise on idle
+  // cycles, and frames that must be discarded
+  task automatic run_errors();
+    bytes_t rd [FLOWS], gr;
+    real t0, t;
+    impair_t kinds [15] = '{IMP_VLAN, IMP_SRC, IMP_DST, IMP_PORT, IMP_TPID, IMP_ETYPE, IMP_IHL,
+                            IMP_MF, IMP_FRAG, IMP_PROTO, IMP_UDPLEN, IMP_RTPVER, IMP_RUNT,
+                            IMP_OVERSIZE, IMP_MGMT_ETYPE};
+    power_on(64);
+    for (int f = 0; f < FLOWS; f++) begin
+      skew_ns[f] = real'(rand_range(-2000, 2000)) * period_core;
+      cfg[f] = make_entry(f, 2500, (f % 2 == 0) ? int'(skew_ns[f] / period_core) : 0, 64 * f, 64);
+      write_flow(f, cfg[f]);
+    end
+    next_seq[5] = 16'd65500;
+    idle_noise = 2;
+    gap_pm = 250;
+    pad_pm = 100;
+    zero_pm = 200;
+    fault_mode = 2;
+    t0 = $realtime + 200.0;
+    t = stream(t0, 800, '1, 60, 200, 0.7);
+    for (int i = 0; i < 45; i++)
+      junk(i % 2, t0 + real'(rand_range(0, int'(t - t0))), kinds[i % 15], i >= 30 && i < 34);
+    at_time(t + 2000.0 * period_core);
+    drain();
+    read_all(rd, gr);
+  endtask
+
+  // Receive resets: each alone mid-frame, both together, at the minimum length from a
+  // random start, a frame or a command taken in the first cycle the port allows it, and
+  // the reset edge swept across a frame's crossing
+  task automatic run_resets_rx();
+    bytes_t rd [FLOWS], gr, got;
+    real t0, t;
+    power_on(32);
+    for (int f = 0; f < FLOWS; f++) skew_ns[f] = 1000.0 * period_core;
+    configure_all(1500);
+    align_ready[0] = 1;
+    align_ready[1] = 1;
+    t0 = $realtime + 200.0;
+    t = stream(t0, 2100, '1, 60, 60, 0.8);
+    core_edges(2000);
+
+    // path A alone, mid-frame; its next frame is taken in the first cycle
+    after_sop(0, 3);
+    apply_reset(0, 1, 0, 32);
+    core_edges(1000);
+
+    // path A alone, then a command on path A alone in the first cycle
+    after_sop(0, 5);
+    apply_reset(0, 1, 0, 32);
+    command(8'h03, 0, null, 1, 0.0, 0, got, 1);
+    core_edges(500);
+
+    // path B alone, then a command on path B alone
+    after_sop(1, 2);
+    apply_reset(0, 0, 1, 32);
+    command(8'h02, 3, null, 2, 0.0, 0, got, 1);
+    core_edges(500);
+
+    // both together
+    after_sop(0, 6);
+    apply_reset(0, 1, 1, 32);
+    command(8'h03, 0, null, 2, 0.0, 0, got, 1);
+    core_edges(500);
+
+    // frames keep coming through a reset and start before the port is ready
+    align_ready[0] = 0;
+    after_sop(0, 4);
+    apply_reset(0, 1, 0, 32);
+    core_edges(500);
+    align_ready[0] = 1;
+
+    // the reset edge swept across a frame on path A, then on path B
+    for (int k = 0; k < 24; k++) begin
+      after_sop(0, k);
+      apply_reset(0, 1, 0, 32, 0);
+      core_edges(60);
+    end
+    for (int k = 0; k < 12; k++) begin
+      after_sop(1, 2 * k);
+      apply_reset(0, 0, 1, 32, 0);
+      core_edges(60);
+    end
+    at_time(t + 1000.0 * period_core);
+    drain();
+    read_all(rd, gr);
+  endtask
+
+  task automatic reconfigure_all();
+    for (int f = 0; f < FLOWS; f++) write_flow(f, cfg[f], 1);
+  endtask
+
+  // Core resets: alone mid-traffic at the minimum length, all three together, the first
+  // command and out_ready change in the first cycle after; 69-byte frames at line rate
+  // with B 40 us behind and a nominal offset, then B fails; the reset edge swept across
+  // a frame's crossing
+  task automatic run_resets_core();
+    bytes_t rd [FLOWS], gr, got;
+    real t0, t;
+    intent_check = 0;
+    power_on(32);
+    for (int f = 0; f < FLOWS; f++) skew_ns[f] = SKEW_40US;
+    configure_all(3600);
+    align_ready[0] = 1;
+    align_ready[1] = 1;
+    t0 = $realtime + 200.0;
+    t = stream(t0, 3000, '1, 65, 65, 0.97);
+    core_edges(5000);
+
+    // core reset alone, numbers high before it
+    proc_number = 16'd30000;
+    cmd(8'h03, 0, null, 0);
+    settle_mgmt();
+    after_sop(0, 4);
+    apply_reset(1, 0, 0, 32);
+    proc_number = 16'd29000;
+    cmd(8'h03, 0, null, 0, 3, 0.0, 1);
+    reconfigure_all();
+    core_edges(6000);
+    path_down[1] = 1;
+    info("path B fails");
+    core_edges(3000);
+    read_all(rd, gr);
+    expect_no_overflow(rd);
+    path_down[1] = 0;
+    core_edges(3000);
+
+    // all three together
+    settle_mgmt();
+    after_sop(1, 3);
+    apply_reset(1, 1, 1, 32);
+    cmd(8'h03, 0, null, 0, 3, 0.0, 1);
+    reconfigure_all();
+    at_time(t + SKEW_40US);
+    drain();
+    read_all(rd, gr);
+
+    // the reset edge swept across one frame of flow 0 on path A
+    skew_ns[0] = 0.0;
+    for (int k = 0; k < 12; k++) begin
+      cfg[0] = make_entry(0, 200, 0, 0, 16);
+      settle_mgmt();
+      t = $realtime + 50.0;
+      void'(emit(0, next_seq[0], 65, t, t, IMP_NONE, IMP_SKIP));
+      next_seq[0]++;
+      after_sop(0, 2 * k);
+      apply_reset(1, 0, 0, 32);
+      write_flow(0, cfg[0], 0, 0, 3, 0.0);
+      t = $realtime + 20.0;
+      for (int i = 0; i < 2; i++) begin
+        void'(emit(0, next_seq[0], 65, t, t));
+        next_seq[0]++;
+        t += wire_ns(65);
+      end
+      drain(5000);
+      cmd(8'h03, 0, null, 0);
+    end
+    drain();
+    read_all(rd, gr);
+  endtask
