@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had no part in it and we
 only the requirements and the plan. Each worked concrete cases through it and reported
 faults that they could show. The table keeps each finding, the fix that went into the
 plan (or the reason for none), and the test or run that covers it. A second reading of
-the plan added DR-10 to DR-15.
+the plan added DR-10 to DR-15. Which of these runs pass today is in ``tb/pending`` and
+the README.
 
 .. list-table::
    :header-rows: 1
@@ -23,21 +24,21 @@ the plan added DR-10 to DR-15.
      - high
      - Signed per-flow path offset; every head is timed on the earlier path's base, so a
        lone copy falls due when its twin would have.
-     - bench ``workload`` (early path fails mid-flow) and ``dr1_single_drops``
+     - bench ``workload`` (early path fails mid-flow) and ``lone_copy`` (single drops, then the early path fails)
    * - DR-2
      - After reset the expected number is 0 while the sender starts at 40,000; every
        packet compares as older and is dropped uncounted.
      - high
      - Per-flow synchronized bit, cleared by reset, entry writes and a head more than
        1,024 behind; while clear the expected number is loaded from the first due head.
-     - bench ``dr2_sequence`` (random starts, table write, backward jump, long outage)
+     - bench ``seqnum`` (random starts, table write, backward jump, outage over 2^15 numbers)
    * - DR-3
      - 16 flows of 1,510-byte frames at line rate need 144-word fixed regions each, 2,304
        words against 2,048.
      - high
      - One data ring per path shared by all flows in arrival order, reclaimed behind the
        oldest stored packet; only descriptors keep per-flow regions.
-     - bench ``dr3_long_frames``
+     - bench ``long_frames`` (eight flows at ``FLOWS`` = 8)
    * - DR-4
      - A 4-beat reply between two back-to-back 64-byte packets puts the second packet's
        first beat 10 or 11 cycles after its decision; waiting for a gap starves replies.
@@ -45,14 +46,14 @@ the plan added DR-10 to DR-15.
      - Replies request the output through the merge grant; a reply's grant issues no
        read and reserves its beats. Request queues of two frames per path; excess frames
        are dropped and counted, never stalling a parser; path A first on a tie.
-     - bench ``management`` (commands under load, ``out_ready`` toggling, latency check)
+     - bench ``mgmt_load`` (commands under load, ``out_ready`` toggling, latency check)
    * - DR-5
      - Commands sent on both paths at 40 us skew execute twice and out of order,
        re-enabling a disabled flow.
      - medium
      - 16-bit command number; a command newer than the last executed runs once, its twin
        is dropped and counted.
-     - bench ``management``
+     - bench ``mgmt_skew``
    * - DR-6
      - ``rst_core_n`` alone while the MAC sends lets the core read frame tails after
        release; ``rst_rx_a_n`` alone moves a Gray pointer by three bits at once.
@@ -60,7 +61,7 @@ the plan added DR-10 to DR-15.
      - Each FIFO restarts through a level handshake; neither reset clears the other
        domain's flops; a frame that lost a beat ends bad; minimum reset length 32 core
        cycles.
-     - bench ``resets`` and ``reset_sweep``
+     - bench ``resets_rx`` and ``resets_core`` (each sweeps the reset edge across a crossing)
    * - DR-7
      - A management write moves part of a live flow's region to another flow, which
        overwrites stored packets that then play as good.
@@ -68,7 +69,7 @@ the plan added DR-10 to DR-15.
      - A region changes only while the flow is disabled and idle on both paths; otherwise
        the write is refused with status 1. The sequence is disable, drain, rewrite,
        enable.
-     - bench ``management`` (refused write, then the documented sequence)
+     - bench ``region`` (refused write, then the documented sequence)
    * - DR-8
      - At exactly 52% the quarter is 1,492.6 um tall against 1,493.4 um for two SRAM rows
        and a 240 um channel.
@@ -91,7 +92,7 @@ the plan added DR-10 to DR-15.
      - Once a head holding the expected number is due, both heads holding it are taken,
        due or not, and the good one plays. A lone bad head with the expected number is
        dropped without advancing the expected number.
-     - bench ``errors`` (jitter case)
+     - bench ``lone_copy`` (flow 15, the jitter case)
    * - DR-11
      - 69-byte frames, B 40 us late, delay 42 us; after a core reset mid-traffic B's head
        falls due first and sets the expected number, so A holds every packet for 82 us,
@@ -99,21 +100,21 @@ the plan added DR-10 to DR-15.
      - high
      - A signed nominal path offset in each flow entry is used until an offset is
        measured, so a late path is timed on the early base from its first packet.
-     - bench ``late_start``
+     - bench ``resets_core`` (69-byte frames, B 40 us late, nominal offset, then B fails)
    * - DR-12
      - A bad copy whose sequence number was corrupted to 4,196 waits at A's head for
        4,096 packets; reclaim stalls and A's ring fills for every flow.
      - high
      - A due bad head that does not hold the expected number is dropped, and a bad copy
        never sets the expected number, the synchronized bit or the offset.
-     - bench ``errors`` (corrupted number)
+     - bench ``errors`` (bad copies with false sequence numbers)
    * - DR-13
      - A packet being read loses its ring space once its descriptor leaves the head; a
        20 us ``out_ready`` stall lets the writer overwrite the rest of it.
      - high
      - The reclaim limit includes the packet being read until its last word has left the
        SRAM, and holds while any head is being fetched.
-     - bench ``backpressure`` (long stall with full ring, every byte checked)
+     - bench ``backpressure`` (20 us stall while 1,510-byte frames fill the ring, every byte checked)
    * - DR-14
      - A receive reset asserted just before a core edge clears core-side FIFO flops
        asynchronously while the parser samples them; the open frame gets no bad ``eop``.
@@ -121,7 +122,7 @@ the plan added DR-10 to DR-15.
      - Neither reset clears the other domain's flops. The core side sees the receive
        side's write enable drop through a synchronizer, stops reading, clears its
        pointer synchronously and ends the open frame with a bad ``eop``.
-     - bench ``reset_sweep``
+     - bench ``resets_rx`` (reset edge swept across a frame's crossing)
    * - DR-15
      - After a processor reboot (numbers from 1) or a core reset alone (processor at
        40,000) every command compares as old, no reply is sent and management locks up.
@@ -129,4 +130,4 @@ the plan added DR-10 to DR-15.
      - The remembered command number is forgotten at core reset and after 1 ms without
        a management frame; then any number executes. Twins arrive within 40 us, so they
        are still dropped.
-     - bench ``management`` (restart cases)
+     - bench ``mgmt_skew`` (processor restart, core reset at high numbers)
