@@ -21,7 +21,7 @@
     wait_until(t_ns);
   endtask
 
-  // Sustained load: both paths at 10 Gb/s with 64-byte frames, 16 flows, path B 40 us
+  // Sustained load: both paths at 10 Gb/s with 64-byte frames on every flow, path B 40 us
   // behind path A, path A failing mid-flow, short out_ready lows and a 2 us pause
   task automatic run_workload();
     bytes_t rd [FLOWS], gr;
@@ -29,7 +29,7 @@
     power_on(64);
     for (int f = 0; f < FLOWS; f++) begin
       skew_ns[f] = SKEW_40US;
-      cfg[f] = make_entry(f, 4000, (f % 2 == 0) ? 3500 : 0, 64 * f, 64);
+      cfg[f] = make_entry(f, 4000, (f % 2 == 0) ? 3500 : 0, REGION * f, REGION);
       write_flow(f, cfg[f]);
     end
     rdy_mode = 1;
@@ -37,7 +37,7 @@
     rdy_low_max = 3;
     t0 = $realtime + 200.0;
     measure = 1;
-    t_end = stream(t0, 2040, '1, 60, 60, 1.0);
+    t_end = stream(t0, 2040, ALL, 60, 60, 1.0);
     fork
       begin
         at_time(t0 + 60000.0);
@@ -59,40 +59,42 @@
   endtask
 
   // A lone copy is timed on the early path's base: single drops on the early path, then
-  // path A fails for good (the early path of flows 0 to 7, the late one of flows 8 to 14).
-  // Flow 15 holds the jitter case: delay 3,600, offset 3,000, packet N bad on A and good
-  // on B 20 cycles later than the offset.
+  // path A fails for good (the early path of the lower half of the flows, the late one of
+  // the rest). The last flow holds the jitter case: delay 3,600, offset 3,000, packet N
+  // bad on A and good on B 20 cycles later than the offset.
   task automatic run_lone_copy();
     bytes_t rd [FLOWS], gr;
-    real t0, t_end, t15;
-    int n15;
+    real t0, t_end, tj;
+    int nj;
+    int last = FLOWS - 1;
     power_on(48);
     for (int f = 0; f < FLOWS; f++) begin
-      skew_ns[f] = f < 8 ? SKEW_40US : -SKEW_40US;
-      if (f == 15) skew_ns[f] = 3000.0 * period_core;
-      cfg[f] = make_entry(f, f == 15 ? 3600 : 4000,
-                          (f % 2 == 0 || f == 15) ? int'(skew_ns[f] / period_core) : 0, 64 * f, 64);
+      skew_ns[f] = f < FLOWS / 2 ? SKEW_40US : -SKEW_40US;
+      if (f == last) skew_ns[f] = 3000.0 * period_core;
+      cfg[f] = make_entry(f, f == last ? 3600 : 4000,
+                          (f % 2 == 0 || f == last) ? int'(skew_ns[f] / period_core) : 0,
+                          REGION * f, REGION);
       write_flow(f, cfg[f]);
     end
     band_check = 1;
     fault_mode = 1;
     t0 = $realtime + 200.0;
-    t_end = stream(t0, 1300, 16'h7FFF, 60, 60, 0.9);
+    t_end = stream(t0, 1300, ALL >> 1, 60, 60, 0.9);
     fault_mode = 0;
 
-    // flow 15 at a low rate, with the bad copy and its successor back to back on A
-    n15 = 0;
-    for (t15 = t0 + 1000.0; t15 < t0 + 60000.0; t15 += 4000.0) begin
-      real ta = t15, tb = t15 + skew_ns[15];
-      if (n15 == 8) begin
-        void'(emit(15, next_seq[15], 60, ta, tb + 20.0 * period_core, IMP_BAD_UDP, IMP_NONE));
-        next_seq[15]++;
+    // the last flow at a low rate, with the bad copy and its successor back to back on A
+    nj = 0;
+    for (tj = t0 + 1000.0; tj < t0 + 60000.0; tj += 4000.0) begin
+      real ta = tj, tb = tj + skew_ns[last];
+      if (nj == 8) begin
+        void'(emit(last, next_seq[last], 60, ta, tb + 20.0 * period_core, IMP_BAD_UDP, IMP_NONE));
+        next_seq[last]++;
         ta += wire_ns(60);
         tb += wire_ns(60);
       end
-      void'(emit(15, next_seq[15], 60, ta, tb));
-      next_seq[15]++;
-      n15++;
+      void'(emit(last, next_seq[last], 60, ta, tb));
+      next_seq[last]++;
+      nj++;
     end
 
     at_time(t0 + 70000.0 + 17.0);
@@ -115,42 +117,45 @@
     bytes_t rd [FLOWS], gr;
     real t;
     power_on(40);
+    // flows 0 to 3: B behind A, starting just behind 0 or just short of the wrap;
+    // flows 4 to 7: B ahead of A
     for (int f = 0; f < FLOWS; f++) begin
-      skew_ns[f] = (f < 8 ? 1000.0 : -1000.0) * period_core;
-      if (f < 4) next_seq[f] = 16'(65536 - rand_range(1, 1024));
-      else if (f < 8) next_seq[f] = 16'(65536 - rand_range(1, 8));
+      skew_ns[f] = (f < 4 ? 1000.0 : -1000.0) * period_core;
+      if (f < 2) next_seq[f] = 16'(65536 - rand_range(1, 1024));
+      else if (f < 4) next_seq[f] = 16'(65536 - rand_range(1, 8));
     end
     configure_all(1500);
 
     // after reset
-    t = stream($realtime + 200.0, 400, '1, 60, 60, 0.6);
+    t = stream($realtime + 200.0, 400, ALL, 60, 60, 0.6);
 
-    // flows 0 to 7 stop, drain and get their entries written again; 8 to 15 go on
+    // flows 0 to 3 stop, drain and get their entries written again; the others go on
     at_time(t);
-    t = stream(t, 400, 16'hFF00, 60, 60, 0.6);
-    for (int f = 0; f < 8; f++)
+    t = stream(t, 400, 8'hF0, 60, 60, 0.6);
+    for (int f = 0; f < 4; f++)
       while (model.flow_holds(f) || !model.flow_idle_hi(f)) core_edges(16);
-    for (int f = 0; f < 8; f++) write_flow(f, cfg[f]);
-    for (int f = 0; f < 8; f++)
-      if (f < 4) next_seq[f] = next_seq[f] - 16'(rand_range(1, 1024));
+    for (int f = 0; f < 4; f++) write_flow(f, cfg[f]);
+    for (int f = 0; f < 4; f++)
+      if (f < 2) next_seq[f] = next_seq[f] - 16'(rand_range(1, 1024));
       else next_seq[f] = 16'(rand32());
     if ($realtime > t) t = $realtime;
-    t = stream(t, 300, '1, 60, 60, 0.6);
+    t = stream(t, 300, ALL, 60, 60, 0.6);
 
-    // sender restarts and outages
-    for (int f = 8; f < 12; f++) next_seq[f] -= 16'd5000;
-    next_seq[12] += 16'd40000;
-    next_seq[14] += 16'd3000;
-    next_seq[15] += 16'd3000;
-    t = stream(t, 200, 16'hDFFF, 60, 60, 0.6);
-    next_seq[13] += 16'd40000;
-    t = stream(t + 20000.0, 300, '1, 60, 60, 0.6);
+    // a sender restart, an outage of 40,000 numbers at once and one after both paths
+    // went quiet, and gaps of 3,000
+    next_seq[4] -= 16'd5000;
+    next_seq[5] += 16'd40000;
+    next_seq[1] += 16'd3000;
+    next_seq[7] += 16'd3000;
+    t = stream(t, 200, 8'hBF, 60, 60, 0.6);
+    next_seq[6] += 16'd40000;
+    t = stream(t + 20000.0, 300, ALL, 60, 60, 0.6);
     at_time(t);
     drain();
     read_all(rd, gr);
   endtask
 
-  // 16 flows of 1,510-byte frames at line rate, B 40 us behind A: nothing dropped for space
+  // Every flow with 1,510-byte frames at line rate, B 40 us behind A: nothing dropped for space
   task automatic run_long_frames();
     bytes_t rd [FLOWS], gr;
     real t0, t;
@@ -158,7 +163,7 @@
     for (int f = 0; f < FLOWS; f++) skew_ns[f] = SKEW_40US;
     configure_all(3600);
     t0 = $realtime + 200.0;
-    t = stream(t0, 96, '1, 1506, 1506, 1.0);
+    t = stream(t0, 96, ALL, 1506, 1506, 1.0);
 
     // the longest frame taken, and one byte more discarded
     void'(emit(3, next_seq[3], 1518, t, t + SKEW_40US));
@@ -167,7 +172,7 @@
     void'(emit(4, next_seq[4], 1506, t, t + SKEW_40US, IMP_OVERSIZE, IMP_OVERSIZE, 1519, 1519));
     next_seq[4]++;
     t += wire_ns(1519);
-    t = stream(t, 16, '1, 1506, 1506, 1.0);
+    t = stream(t, 16, ALL, 1506, 1506, 1.0);
     at_time(t + SKEW_40US);
     drain();
     read_all(rd, gr);
@@ -186,13 +191,13 @@
     rdy_mode = 2;
     rdy_high_pm = 650;
     idle_noise = 1;
-    t = stream($realtime + 200.0, 150, '1, 60, 600, 0.5);
+    t = stream($realtime + 200.0, 150, ALL, 60, 600, 0.5);
     at_time(t);
     drain();
     rdy_mode = 0;
 
     t = $realtime + 200.0;
-    t = stream(t, 39, '1, 1506, 1506, 1.0);
+    t = stream(t, 39, ALL, 1506, 1506, 1.0);
     at_time(t - 1750.0 * period_core);
     info("out_ready low for 20 us");
     rdy_pause = 1750;
@@ -217,7 +222,7 @@
     rdy_low_pm = 40;
     rdy_low_max = 6;
     t0 = $realtime + 200.0;
-    t_end = stream(t0, 3000, '1, 60, 60, 1.0);
+    t_end = stream(t0, 3000, ALL, 60, 60, 1.0);
     while ($realtime < t0 + 180000.0) begin
       int r = rand_range(0, 99);
       int f = rand_range(0, FLOWS - 1);
@@ -264,21 +269,21 @@
     bytes_t rd [FLOWS], gr, got;
     real t;
     power_on(64);
-    for (int f = 0; f < 4; f++) begin
+    for (int f = 0; f < 2; f++) begin
       skew_ns[f] = SKEW_40US;
-      cfg[f] = make_entry(f, 4000, 3500, 64 * f, 64);
+      cfg[f] = make_entry(f, 4000, 3500, REGION * f, REGION);
       write_flow(f, cfg[f]);
     end
-    t = stream($realtime + 200.0, 250, 16'h000F, 60, 60, 0.1);
+    t = stream($realtime + 200.0, 250, 8'h03, 60, 60, 0.1);
     for (int i = 0; i < 40; i++) begin
       int f = rand_range(0, FLOWS - 1);
       real sk = i < 26 ? SKEW_40US : -SKEW_40US;
       case (rand_range(0, 3))
         0: cmd(8'h02, f, null, 0, 3, sk);
         1: cmd(8'h03, 0, null, 0, 3, sk);
-        2: if (f < 4) write_flow(f, cfg[f], 0, 0, 3, sk);
+        2: if (f < 2) write_flow(f, cfg[f], 0, 0, 3, sk);
            else write_flow(f, make_entry(f, rand_range(100, 9000), rand_range(-4000, 4000),
-                                         64 * f, rand_range(0, 64), rand_range(0, 1)), 0, -1, 3, sk);
+                                         REGION * f, rand_range(0, REGION), rand_range(0, 1)), 0, -1, 3, sk);
         default: cmd(8'h01, FLOWS + f, make_entry(f, 100, 0, 0, 10, 0), 2, 3, sk);
       endcase
     end
@@ -313,8 +318,8 @@
     apply_reset(1, 0, 0, 32);
     proc_number = 16'd29000;
     cmd(8'h03, 0, null, 0, 3, 0.0, 1);
-    for (int f = 0; f < 4; f++) write_flow(f, cfg[f]);
-    t = stream($realtime + 200.0, 40, 16'h000F, 60, 60, 0.1);
+    for (int f = 0; f < 2; f++) write_flow(f, cfg[f]);
+    t = stream($realtime + 200.0, 40, 8'h03, 60, 60, 0.1);
     at_time(t + SKEW_40US);
     drain();
     read_all(rd, gr);
@@ -322,47 +327,50 @@
 
   // A live flow's region cannot move; it moves by disable, drain, rewrite, enable while
   // the other flows run. Also bad requests, a full region, a region of size 0 and two
-  // entries with one key.
+  // entries with one key. Flows 0 to 4 carry media, flow 3 moves into the region of
+  // flow 7, flow 5 has a region of size 0, flow 6 holds flow 2's key and flow 7 gets
+  // four entries at the place flow 3 left.
   task automatic run_region();
     bytes_t rd [FLOWS], gr, got;
     real t0, t;
     flow_entry e;
+    int moved = REGION * (FLOWS - 1);
     intent_check = 0;
     power_on(64);
     for (int f = 0; f < FLOWS; f++) skew_ns[f] = 1750.0 * period_core;
-    for (int f = 0; f < 14; f++) begin
-      cfg[f] = make_entry(f, 2000, 1750, 64 * f, 64);
-      if (f == 13) cfg[f].size = 0;
+    for (int f = 0; f < 6; f++) begin
+      cfg[f] = make_entry(f, 2000, 1750, REGION * f, REGION);
+      if (f == 5) cfg[f].size = 0;
       write_flow(f, cfg[f]);
     end
-    // flow 14 carries flow 2's key: flow 2, the lower index, takes its frames
-    e = make_entry(2, 2000, 1750, 64 * 14, 64);
-    write_flow(14, e);
+    // flow 6 carries flow 2's key: flow 2, the lower index, takes its frames
+    e = make_entry(2, 2000, 1750, REGION * 6, REGION);
+    write_flow(6, e);
 
     // bad requests
-    write_flow(15, make_entry(15, 3000, 0, 1000, 100, 0), 0, 2);
-    write_flow(15, make_entry(15, 3000, 0, 0, 1025, 0), 0, 2);
+    write_flow(7, make_entry(7, 3000, 0, 1000, 100, 0), 0, 2);
+    write_flow(7, make_entry(7, 3000, 0, 0, 1025, 0), 0, 2);
     cmd(8'h00, 1, null, 2);
     cmd(8'h04, 1, null, 2);
     cmd(8'h81, 1, null, 2);
     cmd(8'hFF, 1, null, 2);
-    cmd(8'h02, 16, null, 2);
+    cmd(8'h02, FLOWS, null, 2);
     cmd(8'h02, 200, null, 2);
     cmd(8'h01, 31, make_entry(0, 10, 0, 0, 1), 2);
 
     t0 = $realtime + 200.0;
-    t = stream(t0, 1800, 16'h3FFF, 60, 60, 0.8);
+    t = stream(t0, 1800, 8'h3F, 60, 60, 0.8);
 
     at_time(t0 + 3000.0 * period_core);
     e = cfg[3].copy();
-    e.base = 10'd960;
+    e.base = 10'(moved);
     write_flow(3, e, 0, 1);
     core_edges(500);
     e = cfg[3].copy();
     e.enable = 0;
     write_flow(3, e, 1, 0);
     core_edges(100);
-    e.base = 10'd960;
+    e.base = 10'(moved);
     write_flow(3, e, 0, 1);
     while (model.flow_holds(3) || !model.flow_idle_hi(3)) core_edges(16);
     core_edges(400);
@@ -373,17 +381,16 @@
     drain();
 
     // a region of four entries takes four frames of a burst of ten on each path
-    cfg[15] = make_entry(15, 3000, 1750, 192, 4);
-    write_flow(15, cfg[15]);
-    skew_ns[15] = 1750.0 * period_core;
-    t = stream($realtime + 200.0, 10, 16'h8000, 60, 60, 1.0);
-    t = stream(t + 60000.0, 3, 16'h8000, 60, 60, 1.0);
-    at_time(t + skew_ns[15]);
+    cfg[7] = make_entry(7, 3000, 1750, REGION * 3, 4);
+    write_flow(7, cfg[7]);
+    t = stream($realtime + 200.0, 10, 8'h80, 60, 60, 1.0);
+    t = stream(t + 60000.0, 3, 8'h80, 60, 60, 1.0);
+    at_time(t + skew_ns[7]);
     drain();
     read_all(rd, gr);
-    if (ctr(rd[15], C_OVF_A) != 6 || ctr(rd[15], C_OVF_B) != 6)
-      fail($sformatf("flow 15: overflow_a %0d and overflow_b %0d, expected 6 each",
-                     ctr(rd[15], C_OVF_A), ctr(rd[15], C_OVF_B)));
+    if (ctr(rd[7], C_OVF_A) != 6 || ctr(rd[7], C_OVF_B) != 6)
+      fail($sformatf("flow 7: overflow_a %0d and overflow_b %0d, expected 6 each",
+                     ctr(rd[7], C_OVF_A), ctr(rd[7], C_OVF_B)));
   endtask
 
   // Checksum and FCS errors on one copy and on both, bad copies with false sequence
@@ -398,7 +405,7 @@
     power_on(64);
     for (int f = 0; f < FLOWS; f++) begin
       skew_ns[f] = real'(rand_range(-2000, 2000)) * period_core;
-      cfg[f] = make_entry(f, 2500, (f % 2 == 0) ? int'(skew_ns[f] / period_core) : 0, 64 * f, 64);
+      cfg[f] = make_entry(f, 2500, (f % 2 == 0) ? int'(skew_ns[f] / period_core) : 0, REGION * f, REGION);
       write_flow(f, cfg[f]);
     end
     next_seq[5] = 16'd65500;
@@ -408,7 +415,7 @@
     zero_pm = 200;
     fault_mode = 2;
     t0 = $realtime + 200.0;
-    t = stream(t0, 800, '1, 60, 200, 0.7);
+    t = stream(t0, 800, ALL, 60, 200, 0.7);
     for (int i = 0; i < 45; i++)
       junk(i % 2, t0 + real'(rand_range(0, int'(t - t0))), kinds[i % 15], i >= 30 && i < 34);
     at_time(t + 2000.0 * period_core);
@@ -428,7 +435,7 @@
     align_ready[0] = 1;
     align_ready[1] = 1;
     t0 = $realtime + 200.0;
-    t = stream(t0, 2100, '1, 60, 60, 0.8);
+    t = stream(t0, 2100, ALL, 60, 60, 0.8);
     core_edges(2000);
 
     // path A alone, mid-frame; its next frame is taken in the first cycle
@@ -495,7 +502,7 @@
     align_ready[0] = 1;
     align_ready[1] = 1;
     t0 = $realtime + 200.0;
-    t = stream(t0, 3000, '1, 65, 65, 0.97);
+    t = stream(t0, 3000, ALL, 65, 65, 0.97);
     core_edges(5000);
 
     // core reset alone, numbers high before it

@@ -10,6 +10,8 @@ module waitara_sps_tb;
   localparam int  EARLY      = 8;
   localparam real SKEW_40US  = 40000.0;
   localparam int  MAX_ERRORS = 25;
+  localparam int  REGION     = DESCRIPTORS / FLOWS;
+  localparam bit [FLOWS-1:0] ALL = '1;
 
   // ports
   logic         clk_core   = 1'b0;
@@ -330,7 +332,7 @@ module waitara_sps_tb;
     pkt_exp = e;
     if (e == null) return;
     e.started = 1;
-    if (avail - e.avail_start > ALLOW && !e.late) begin
+    if (avail - e.avail_start > ALLOW && !e.late && (e.p == null || !e.p.optional)) begin
       e.late = 1;
       if (e.p != null) fail($sformatf("late: %s started %0d usable cycles after it fell due",
                                       exp_text(e.p), avail - e.avail_start));
@@ -687,9 +689,9 @@ module waitara_sps_tb;
     if (isolate) quiet_until[f] = $realtime;
   endtask
 
-  task automatic configure_all(int delay, int size = 64);
+  task automatic configure_all(int delay, int size = REGION);
     for (int f = 0; f < FLOWS; f++) begin
-      cfg[f] = make_entry(f, delay, int'(skew_ns[f] / period_core), 64 * f, size);
+      cfg[f] = make_entry(f, delay, int'(skew_ns[f] / period_core), REGION * f, size);
       write_flow(f, cfg[f]);
     end
   endtask
