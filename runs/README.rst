@@ -68,3 +68,13 @@ in this folder.
      - 0 router violations; main rules and two extra parts 0, the rest running
      - 6.356
      - signoff_first.rst
+   * - second layout, bench faults fixed, whole sign-off
+     - RTL 5db0040
+     - sign-off
+     - met (slack passes)
+     - 0.00
+     - met
+     - 5 edges over the cut capacity, none short of tracks
+     - 0 router violations; DRC not reached
+     - 6.19 (cells and SRAMs)
+     - signoff_second.rst
