@@ -53,5 +53,6 @@ a full region that the model and the block judge in different cycles), ``region`
 expects 87, not yet traced). The rtl check notes that 147 of 62,401 compare points, the
 spare descriptor bits, rest on random cycles rather than a proof.
 
-Not reached before these figures were taken: drc, lvs, electrical, parasitics and the
-power and IR drop verdict on the passing workload.
+The second run then passed power (79.1 mW at the workload's activity) and ir (0.080%
+worst rail, 0.96 mV, fed at the 150 um TopMetal2 crossings). The whole run later passed
+lvs. Not reached before landing: drc, electrical and parasitics.
