@@ -92,7 +92,7 @@ the README.
      - Once a head holding the expected number is due, both heads holding it are taken,
        due or not, and the good one plays. A lone bad head with the expected number is
        dropped without advancing the expected number.
-     - bench ``lone_copy`` (flow 15, the jitter case)
+     - bench ``lone_copy`` (last flow, the jitter case)
    * - DR-11
      - 69-byte frames, B 40 us late, delay 42 us; after a core reset mid-traffic B's head
        falls due first and sets the expected number, so A holds every packet for 82 us,

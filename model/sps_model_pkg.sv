@@ -311,7 +311,7 @@ package sps_model_pkg;
     function void rx_reset(int p, longint t);
       now_t = t;
       rx_reset_t[p] = t;
-      foreach (recent[p][i]) begin
+      for (int i = 0; i < recent[p].size(); i++) begin
         recent_t r = recent[p][i];
         if (r.t < t - CROSS_WINDOW) continue;
         case (r.cls)
@@ -513,11 +513,11 @@ package sps_model_pkg;
     // Ring space is freed behind the oldest frame still held
     function void recount(int p);
       int lo = ring_words[p], hi = ring_words[p];
-      foreach (ring[p][i]) begin
+      for (int i = 0; i < ring[p].size(); i++) begin
         if (!ring[p][i].freed_lo) break;
         lo -= ring[p][i].words;
       end
-      foreach (ring[p][i]) begin
+      for (int i = 0; i < ring[p].size(); i++) begin
         if (!ring[p][i].freed_hi) break;
         hi -= ring[p][i].words;
       end

@@ -17,9 +17,9 @@ module waitara_sps_tb;
   logic         clk_core   = 1'b0;
   logic         clk_rx_a   = 1'b0;
   logic         clk_rx_b   = 1'b0;
-  logic         rst_core_n = 1'b0;
-  logic         rst_rx_a_n = 1'b0;
-  logic         rst_rx_b_n = 1'b0;
+  logic         rst_core_n = 1'b1;
+  logic         rst_rx_a_n = 1'b1;
+  logic         rst_rx_b_n = 1'b1;
   logic         rx_a_valid, rx_a_sop, rx_a_eop, rx_a_fcs_err;
   logic [63:0]  rx_a_data;
   logic [7:0]   rx_a_keep;
@@ -248,9 +248,12 @@ module waitara_sps_tb;
   endfunction
 
   function automatic string exp_text(played_t p);
-    return $sformatf("flow %0d seq %0d id %0d path %s, %0d bytes, due cycle %0d%s%s",
-                     p.flow, p.seq, p.pkt_id, p.path ? "B" : "A", p.data.size(), p.start,
-                     p.has_alt ? ", either copy" : "", p.optional ? ", optional" : "");
+    string s;
+    s = $sformatf("flow %0d seq %0d id %0d path %s, %0d bytes, due cycle %0d",
+                  p.flow, p.seq, p.pkt_id, p.path ? "B" : "A", p.data.size(), p.start);
+    if (p.has_alt) s = {s, ", either copy"};
+    if (p.optional) s = {s, ", optional"};
+    return s;
   endfunction
 
   // events from the receive ports, in completion order, path A first in a tie
@@ -299,7 +302,7 @@ module waitara_sps_tb;
 
   function automatic void check_late();
     for (int f = 0; f < FLOWS; f++)
-      foreach (exp_media[f][i]) begin
+      for (int i = 0; i < exp_media[f].size(); i++) begin
         expect_t e = exp_media[f][i];
         if (e.p.optional || e.started) continue;
         if (!e.late && avail - e.avail_start > ALLOW) begin
@@ -322,7 +325,7 @@ module waitara_sps_tb;
     if (pkt_mgmt) begin
       if (exp_reply.size() > 0) e = exp_reply[0];
     end else if (pkt_flow < FLOWS) begin
-      foreach (exp_media[pkt_flow][i])
+      for (int i = 0; i < exp_media[pkt_flow].size(); i++)
         if (!exp_media[pkt_flow][i].started && !exp_media[pkt_flow][i].p.optional) begin
           e = exp_media[pkt_flow][i];
           break;
@@ -348,6 +351,7 @@ module waitara_sps_tb;
 
   function automatic void media_done(int f, bytes_t d);
     int unsigned id;
+    int ahead;
     media_seen++;
     if (d.size() >= 54) begin
       id = get32(d, 50);
@@ -383,6 +387,20 @@ module waitara_sps_tb;
       if (e.p.optional) begin
         void'(exp_media[f].pop_front());
         model.played_done(e.p, 0, core_cycle);
+        continue;
+      end
+      // a packet further down the flow's list: the ones before it never came
+      ahead = 0;
+      for (int i = 1; i < exp_media[f].size() && ahead == 0; i++)
+        if (same(d, exp_media[f][i].p.data) || (exp_media[f][i].p.has_alt && same(d, exp_media[f][i].p.alt)))
+          ahead = i;
+      if (ahead > 0) begin
+        for (int j = 0; j < ahead; j++) begin
+          expect_t m = exp_media[f].pop_front();
+          if (!m.p.optional) fail($sformatf("flow %0d: %s never came; %s came instead",
+                                            f, exp_text(m.p), pkt_text(d, f)));
+          model.played_done(m.p, 0, core_cycle);
+        end
         continue;
       end
       fail($sformatf("flow %0d: expected %s, got %s, first difference at byte %0d",
@@ -487,16 +505,17 @@ module waitara_sps_tb;
   endfunction
 
   // Outputs are judged only once a reset has acted: the block may start from any state.
+  always @(negedge rst_core_n) reset_acted = 1;
+
   function automatic void monitor();
+    if (!reset_acted) return;
     if (rst_core_n !== 1'b1) begin
-      reset_acted = 1;
       since_release = 0;
       if (out_valid !== 1'b0) fail("out_valid is not low during core reset");
       in_pkt = 0;
       pv_valid = 1'b0;
       return;
     end
-    if (!reset_acted) return;
     since_release++;
     if (since_release <= 4 && out_valid !== 1'b0)
       fail($sformatf("out_valid high %0d cycles after core reset release", since_release));
@@ -544,7 +563,10 @@ module waitara_sps_tb;
   // ---------------------------------------------------------------------------------
   // resets
 
+  // The resets fall half a nanosecond in, before the first clock edge, so that the
+  // asynchronous clear acts on a block that starts from any state.
   task automatic power_on(int cycles);
+    #0.5;
     rst_core_n = 1'b0;
     rst_rx_a_n = 1'b0;
     rst_rx_b_n = 1'b0;
@@ -585,7 +607,7 @@ module waitara_sps_tb;
     bit pending = 1;
     while (pending) begin
       pending = 0;
-      for (int p = 0; p < 2; p++) foreach (txq[p][i]) if (txq[p][i].mgmt) pending = 1;
+      for (int p = 0; p < 2; p++) for (int i = 0; i < txq[p].size(); i++) if (txq[p][i].mgmt) pending = 1;
       @(posedge clk_core);
     end
     core_edges(200);
@@ -601,6 +623,7 @@ module waitara_sps_tb;
   // ---------------------------------------------------------------------------------
   // management processor
 
+  real       skew_ns [FLOWS];        // path B behind path A
   bit [15:0] proc_number = 1;
   bit [47:0] proc_mac  = 48'h02_00_5E_10_00_01;
   bit [47:0] block_mac = 48'h02_00_5E_10_00_FE;
@@ -709,7 +732,6 @@ module waitara_sps_tb;
   // ---------------------------------------------------------------------------------
   // traffic
 
-  real       skew_ns [FLOWS];        // path B behind path A
   bit [15:0] next_seq [FLOWS];
   int        fault_mode = 0;
   int        gap_pm = 0;
@@ -846,7 +868,7 @@ module waitara_sps_tb;
       bit busy = txq[0].size() > 0 || txq[1].size() > 0 || port_events.size() > 0 ||
                  !storage_empty() || exp_reply.size() > 0 || reply_cmp.size() > 0 || in_pkt;
       for (int f = 0; f < FLOWS; f++)
-        foreach (exp_media[f][i]) if (!exp_media[f][i].p.optional) busy = 1;
+        for (int i = 0; i < exp_media[f].size(); i++) if (!exp_media[f][i].p.optional) busy = 1;
       if (!busy) break;
       @(posedge clk_core);
       n++;
