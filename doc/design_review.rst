@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had no part in it and we
 only the requirements and the plan. Each worked concrete cases through it and reported
 faults that they could show. The table keeps each finding, the fix that went into the
 plan (or the reason for none), and the test or run that covers it. A second reading of
-the plan added DR-10 to DR-15. Which of these runs pass today is in ``tb/pending`` and
+the plan added DR-10 to DR-15. Which of these runs pass today is in ``signoff/pending`` and
 the README.
 
 .. list-table::
