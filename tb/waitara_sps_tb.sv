@@ -916,6 +916,8 @@ module waitara_sps_tb;
     endcase
   endfunction
 
+  bit started = 0;
+
   task automatic finish_run();
     finishing = 1;
     while (model.issues.size() > 0) fail({"bench: ", model.issues.pop_front()});
@@ -948,20 +950,112 @@ module waitara_sps_tb;
     join_none
     info($sformatf("test %s, seed %0d, core period %0.3f ns", test, seed, period_core));
     case (test)
-      "workload":     run_workload();
-      "lone_copy":    run_lone_copy();
-      "seqnum":       run_seqnum();
-      "long_frames":  run_long_frames();
-      "backpressure": run_backpressure();
-      "mgmt_load":    run_mgmt_load();
-      "mgmt_skew":    run_mgmt_skew();
-      "region":       run_region();
-      "errors":       run_errors();
-      "resets_rx":    run_resets_rx();
-      "resets_core":  run_resets_core();
-      default: fail({"unknown test ", test});
+      "workload",
+      "lone_copy",
+      "seqnum",
+      "long_frames",
+      "backpressure",
+      "mgmt_load",
+      "mgmt_skew",
+      "region",
+      "errors",
+      "resets_rx",
+      "resets_core": started = 1;
+      default: begin
+        fail({"unknown test ", test});
+        finish_run();
+      end
     endcase
-    finish_run();
+  end
+
+  // One initial block for each run keeps each run's code in a function of its own, so
+  // the compiled bench builds in minutes.
+  initial begin
+    wait (started);
+    if (test == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "lone_copy") begin
+      run_lone_copy();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "seqnum") begin
+      run_seqnum();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "long_frames") begin
+      run_long_frames();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "backpressure") begin
+      run_backpressure();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "mgmt_load") begin
+      run_mgmt_load();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "mgmt_skew") begin
+      run_mgmt_skew();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "region") begin
+      run_region();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "errors") begin
+      run_errors();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "resets_rx") begin
+      run_resets_rx();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "resets_core") begin
+      run_resets_core();
+      finish_run();
+    end
   end
 
   initial begin
