@@ -274,6 +274,7 @@ module delay_line #(
   // the merge selector releases the head, so the region bounds every frame of the flow
   // still waiting for its decision, head queue included.
   for (genvar f = 0; f < FLOWS; f++) begin : gen_region
+    logic        storing;
     logic        added;
     logic        removed;
     logic        released;
@@ -283,6 +284,7 @@ module delay_line #(
     logic [9:0]  write_next;
     logic [9:0]  read_next;
 
+    assign storing   = frame_store & (wr_flow == 5'(f));
     assign added     = store_new & (store_flow == 5'(f));
     assign removed   = fetch_take & (fetch_flow == 5'(f));
     assign released  = release_valid & (release_flow == 5'(f));
@@ -298,8 +300,9 @@ module delay_line #(
       if (removed)
         read_next = ({1'b0, read_index[f]} + 11'd1 == size) ? '0 : read_index[f] + 10'd1;
 
-      // an empty region restarts at its base, so it may then be moved or resized
-      if (count_next == '0) begin
+      // An empty region restarts at its base, so it may then be moved or resized. Not
+      // while a frame is being stored, whose entry was taken from the old index.
+      if (count_next == '0 && !storing) begin
         write_next = '0;
         read_next  = '0;
       end
