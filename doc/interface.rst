@@ -245,7 +245,8 @@ Each path keeps, per flow, the matched frames in arrival order. A packet's *arri
 the core cycle in which its last beat is stored. For each flow the block keeps the
 expected sequence number, a synchronized bit, and the path offset *off*, arrival on B
 minus arrival on A, which starts as ``nominal_offset`` and is replaced each time both
-paths present the same good packet together. The oldest stored copy of a flow on a path
+paths present the same good packet together. A measured difference larger than the
+flow's ``delay`` or than 32,767 cycles, either way, cannot come from twins and is ignored. The oldest stored copy of a flow on a path
 is its *head*. A head on A is due from cycle ``arrival + delay + min(off, 0)``, and a
 head on B from ``arrival + delay - max(off, 0)``. So both copies of a packet fall due
 together, on the earlier path's time base, and a lone copy falls due exactly when its
@@ -255,10 +256,15 @@ One decision is taken per core cycle, for one flow, in round-robin order over th
 and the management reply. For that flow these rules apply, in order:
 
 1. A flow that is not synchronized takes its expected number from the first due good head
-   (the lower number when both are due, A on a tie) and becomes synchronized. Reset, any
-   write of the flow's entry, and a head more than 1,024 numbers behind the expected one
-   clear the synchronized bit. Reset and entry writes also return *off* to
-   ``nominal_offset``.
+   (the lower number when both are due, A on a tie) and becomes synchronized. While it
+   is synchronized, a good head more than 1,024 numbers from the expected number, either
+   way, is dropped at once and counted as a duplicate when the other path's head is good,
+   holds the expected number or is at most 1,024 ahead of it, and is more than 1,024
+   numbers from this head. Otherwise a good head more than 1,024 numbers behind clears
+   the synchronized bit, and one more than 1,024 ahead is left to rule 5. Reset clears
+   the synchronized bit and returns *off* to ``nominal_offset``. A write of the flow's
+   entry returns *off* to the new ``nominal_offset`` and keeps the synchronized bit and
+   the expected number, so rewriting a live flow never repeats a packet.
 2. A head 1 to 1,024 numbers behind the expected one is dropped at once, due or not, and
    counted as a duplicate.
 3. Once a head holding the expected number is due, both heads that hold it, due or not,
@@ -266,11 +272,21 @@ and the management reply. For that flow these rules apply, in order:
    counted as a duplicate; the expected number then advances by one. If the only head
    holding the expected number is bad, it is dropped and the expected number stays, so
    a good copy arriving later on the other path still plays. If both hold it and both are
-   bad, both are dropped, the packet is counted lost and the expected number advances.
+   bad, both are dropped and the expected number stays too, because a garbled header can
+   carry the number of a packet whose good copy is still on its way. A bad head never
+   moves the expected number.
 4. A due bad head that does not hold the expected number is dropped.
 5. When no head holds the expected number and the good head nearest after it is due, the
    numbers in between are counted lost, the expected number moves to that head, and it is
    played.
+
+A sender restart, or an entry rewritten for another stream, is a discontinuity. Until
+every copy sent before it has left the block (at most the flow's delay plus the path
+skew), packets may be lost, played twice or out of order, but a bad copy is never played
+and none of them plays after a packet sent later than that. Rule 1 then resynchronizes
+the flow or rule 5 moves to the new numbers. A restart that lands 1 to 1,024 numbers
+behind loses the new packets until their numbers pass the expected one, and so does a
+gap of 64,512 to 65,535 numbers lost on both paths.
 
 A played packet's first beat leaves at most 8 core cycles after its decision while
 ``out_ready`` is high, once the beats of earlier packets have left. Both copies of every packet at up to 40 us of path skew, at line
@@ -383,8 +399,9 @@ Commands
    that keeps the region, wait until its packets have played (its delay plus the path
    offset), write the new region, then enable it. A write with ``region_base +
    region_size`` over 1,024 is refused with status 2. An accepted write takes effect for
-   frames whose match is looked up from the cycle after the write, clears the flow's
-   synchronized bit and returns its offset to the new ``nominal_offset``. Packets already
+   frames whose match is looked up from the cycle after the write and returns the flow's
+   offset to the new ``nominal_offset``. It keeps the synchronized bit and the expected
+   number (merge rule 1). Packets already
    stored for the flow still play under the merge rules after a flow is disabled, and a
    frame of the flow whose last beat arrives after the disable is discarded without a count.
 ``0x02`` read flow counters
@@ -459,10 +476,10 @@ read.
      - packets played to the output
    * - 1
      - ``lost``
-     - sequence numbers skipped by merge rule 5, and packets whose copies were both bad
+     - sequence numbers skipped by merge rule 5
    * - 2
      - ``duplicates``
-     - copies dropped by merge rules 2 and 3
+     - copies dropped by merge rules 2 and 3, and far heads dropped by rule 1
    * - 3
      - ``bad_a``
      - copies stored on path A with a bad verdict

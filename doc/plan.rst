@@ -331,7 +331,14 @@ Some points the merge rules leave open are settled so:
 * Rule 5 waits for the flow's next decision, two or three cycles later, if another head
   of the flow is dropped in the same decision.
 * A lone bad head holding the expected number is dropped without being counted.
-* The offset is saturated to 16 bits, signed.
+* A measured offset is loaded only when its magnitude is at most the flow's delay and
+  fits in 16 bits, signed. A stale pair, such as an old copy held across a sender
+  restart, can measure thousands of cycles, and loading it would shift every lone copy.
+* The far-head drop of rule 1 comes first in a decision and does nothing else in it. It
+  stops an old copy from holding its path for up to 32,767 packets after a restart,
+  and from resynchronizing the flow later and repeating packets.
+* Two bad heads holding the expected number leave it where it is. A garbled copy can
+  carry the next packet's number while that packet's good copy is on the other path.
 * ``dec_valid`` pulses for every decision, including one that only clears the
   synchronized bit.
 * ``flow_idle`` means no descriptor in either region and nothing in the head queues.

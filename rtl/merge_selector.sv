@@ -193,6 +193,9 @@ module merge_selector #(
   logic [FLOWS-1:0] behind_b;
   logic [FLOWS-1:0] near_a;
   logic [FLOWS-1:0] near_b;
+  logic [FLOWS-1:0] ahead_a;
+  logic [FLOWS-1:0] ahead_b;
+  logic [FLOWS-1:0] apart;
   logic [FLOWS-1:0] same_seq;
   logic [FLOWS-1:0] a_first;
 
@@ -247,6 +250,9 @@ module merge_selector #(
         behind_b[f] <= 1'b0;
         near_a[f]   <= 1'b0;
         near_b[f]   <= 1'b0;
+        ahead_a[f]  <= 1'b0;
+        ahead_b[f]  <= 1'b0;
+        apart[f]    <= 1'b0;
         same_seq[f] <= 1'b0;
         a_first[f]  <= 1'b0;
       end else begin
@@ -262,6 +268,9 @@ module merge_selector #(
         behind_b[f] <= diff_b[15];
         near_a[f]   <= &diff_a[15:10];
         near_b[f]   <= &diff_b[15:10];
+        ahead_a[f]  <= diff_a <= 16'd1024;
+        ahead_b[f]  <= diff_b <= 16'd1024;
+        apart[f]    <= ~((diff_ab <= 16'd1024) | (&diff_ab[15:10]));
         same_seq[f] <= diff_ab == '0;
         a_first[f]  <= ~diff_ab[15];
       end
@@ -380,6 +389,10 @@ module merge_selector #(
   logic        s_behind_b;
   logic        s_near_a;
   logic        s_near_b;
+  logic        s_ahead_a;
+  logic        s_ahead_b;
+  logic        s_apart;
+  logic [15:0] s_delay;
   logic        s_same;
   logic        s_a_first;
   logic        s_valid_a;
@@ -407,6 +420,10 @@ module merge_selector #(
     s_behind_b    = 1'b0;
     s_near_a      = 1'b0;
     s_near_b      = 1'b0;
+    s_ahead_a     = 1'b0;
+    s_ahead_b     = 1'b0;
+    s_apart       = 1'b0;
+    s_delay       = '0;
     s_same        = 1'b0;
     s_a_first     = 1'b0;
     s_valid_a     = 1'b0;
@@ -434,6 +451,10 @@ module merge_selector #(
         s_behind_b    = behind_b[f];
         s_near_a      = near_a[f];
         s_near_b      = near_b[f];
+        s_ahead_a     = ahead_a[f];
+        s_ahead_b     = ahead_b[f];
+        s_apart       = apart[f];
+        s_delay       = flow_delay[f*16 +: 16];
         s_same        = same_seq[f];
         s_a_first     = a_first[f];
         s_valid_a     = a_head_valid[f];
@@ -462,7 +483,7 @@ module merge_selector #(
   logic        lose_sync;
   logic        advance;
   logic        from_expected;
-  logic        both_bad;
+  logic        far_drop;
   logic        skip;
   logic [1:0]  duplicates;
   logic [15:0] taken_seq;
@@ -487,7 +508,7 @@ module merge_selector #(
     lose_sync     = 1'b0;
     advance       = 1'b0;
     from_expected = 1'b0;
-    both_bad      = 1'b0;
+    far_drop      = 1'b0;
     skip          = 1'b0;
     duplicates    = '0;
     candidate_a   = 1'b0;
@@ -523,26 +544,35 @@ module merge_selector #(
       late_a = s_valid_a & s_near_a;
       late_b = s_valid_b & s_near_b;
 
-      // rule 1: a good head far behind loses the synchronization
-      lose_sync = (s_valid_a & s_good_a & s_behind_a & ~s_near_a) |
-                  (s_valid_b & s_good_b & s_behind_b & ~s_near_b);
+      // Rule 1: a good head far from the expected number is dropped alone while the
+      // other path's good head is near it, so an old copy left from before a sender
+      // restart cannot hold its path. Without such a partner, far behind loses the
+      // synchronization.
+      drop_a   = s_valid_a & s_good_a & ~s_near_a & ~s_ahead_a &
+                 s_valid_b & s_good_b & s_ahead_b & s_apart;
+      drop_b   = s_valid_b & s_good_b & ~s_near_b & ~s_ahead_b &
+                 s_valid_a & s_good_a & s_ahead_a & s_apart;
+      far_drop = drop_a | drop_b;
 
-      if (lose_sync) begin
+      lose_sync = ~far_drop &
+                  ((s_valid_a & s_good_a & s_behind_a & ~s_near_a) |
+                   (s_valid_b & s_good_b & s_behind_b & ~s_near_b));
+
+      if (lose_sync | far_drop) begin
         late_a = 1'b0;
         late_b = 1'b0;
       end else if ((hold_a & s_due_a) | (hold_b & s_due_b)) begin
-        // rule 3
+        // rule 3, where a bad copy never moves the expected number
         from_expected = 1'b1;
         take_a        = hold_a;
         take_b        = hold_b;
         play          = (hold_a & s_good_a) | (hold_b & s_good_b);
         play_b        = ~(hold_a & s_good_a);
-        both_bad      = ~play & hold_a & hold_b;
-        advance       = play | both_bad;
+        advance       = play;
       end
 
       // rule 4
-      if (!lose_sync) begin
+      if (!lose_sync && !far_drop) begin
         drop_a = s_valid_a & s_due_a & ~s_good_a & ~s_equal_a & ~s_near_a;
         drop_b = s_valid_b & s_due_b & ~s_good_b & ~s_equal_b & ~s_near_b;
       end
@@ -550,7 +580,7 @@ module merge_selector #(
       // rule 5, only once every other head of the flow is settled
       candidate_a   = s_valid_a & s_good_a & ~s_behind_a & ~s_equal_a;
       candidate_b   = s_valid_b & s_good_b & ~s_behind_b & ~s_equal_b;
-      skip          = ~lose_sync & ~hold_a & ~hold_b & ~late_a & ~late_b & ~drop_a & ~drop_b;
+      skip          = ~far_drop & ~lose_sync & ~hold_a & ~hold_b & ~late_a & ~late_b & ~drop_a & ~drop_b;
       due_candidate = (candidate_b & ~(candidate_a & s_a_first)) ? s_due_b : (candidate_a & s_due_a);
       if (skip & due_candidate) begin
         play_b  = candidate_b & ~(candidate_a & s_a_first);
@@ -563,24 +593,36 @@ module merge_selector #(
       end
     end
 
-    // rules 2 and 3 count duplicates
-    duplicates = {1'b0, late_a} + {1'b0, late_b} + {1'b0, play & take_a & take_b};
+    // rules 1, 2 and 3 count duplicates
+    duplicates = {1'b0, late_a} + {1'b0, late_b} + {1'b0, play & take_a & take_b} + {1'b0, far_drop};
     drop_a     = drop_a | late_a;
     drop_b     = drop_b | late_b;
   end
 
   assign taken_seq = from_expected ? s_expected : (play_b ? s_seq_b : s_seq_a);
-  assign lost      = skip ? taken_seq - s_expected : {15'd0, both_bad};
+  assign lost      = skip ? taken_seq - s_expected : 16'd0;
 
-  // offset from a good packet seen on both paths
+  // Offset from a good packet seen on both paths. A difference beyond the flow's delay
+  // or 32,767 cycles comes from a stale pair, such as an old copy held across a sender
+  // restart, and is ignored.
   logic        measure;
+  logic        offset_fits;
   logic [19:0] offset_diff;
+  logic [19:0] offset_delay;
+  logic [19:0] offset_margin_ahead;
+  logic [19:0] offset_margin_behind;
   logic [15:0] offset_value;
 
-  assign measure      = take_a & take_b & s_good_a & s_good_b;
-  assign offset_diff  = s_base_b - s_base_a;
-  assign offset_value = (offset_diff[19:15] == '0 || offset_diff[19:15] == '1) ?
-                        offset_diff[15:0] : {offset_diff[19], {15{~offset_diff[19]}}};
+  assign offset_diff          = s_base_b - s_base_a;
+  assign offset_delay         = {4'd0, s_delay};
+  assign offset_margin_ahead  = offset_delay - offset_diff;
+  assign offset_margin_behind = offset_delay + offset_diff;
+  assign offset_fits          = offset_diff[19] ?
+                                (offset_diff[19:15] == '1 && offset_diff[14:0] != '0 &&
+                                 !offset_margin_behind[19]) :
+                                (offset_diff[19:15] == '0 && !offset_margin_ahead[19]);
+  assign measure              = take_a & take_b & s_good_a & s_good_b & offset_fits;
+  assign offset_value         = offset_diff[15:0];
 
   // decision
   logic decide;
@@ -660,7 +702,6 @@ module merge_selector #(
         measured[f] <= 1'b0;
       end else begin
         if (flow_written[f]) begin
-          synced[f]   <= 1'b0;
           measured[f] <= 1'b0;
         end else if (decided) begin
           synced[f]   <= (synced[f] & ~lose_sync) | (~synced[f] & play);
