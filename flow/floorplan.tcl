@@ -11,6 +11,16 @@ set_dont_use $dont_use_cells
 read_modes
 check_constraints
 
+# tie cells
+# Every kit flop has a reset pin, and synthesis ties those of about 12,000 flops without
+# a reset to one tie cell. Each load gets its own tie beside it, so no constant crosses
+# the die on a buffer tree that repair sizes by estimate while sign-off reads its slew.
+foreach tie_cell $tie_cells {
+    lassign $tie_cell cell_name port_name
+    set tie_lib [get_name [get_property [lindex [get_lib_cells $cell_name] 0] library]]
+    repair_tie_fanout -separation $tie_separation $tie_lib/$cell_name/$port_name
+}
+
 # cell area of the scan netlist
 # Flops are swapped to their scan twins after the floorplan, so the outline is sized for
 # the twins' area already.

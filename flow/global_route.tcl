@@ -31,6 +31,7 @@ global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_design -max_wire_length $max_wire_length -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair.rpt
 

@@ -93,13 +93,19 @@ set sram_strap_width 2.0
 set sram_strap_pitch 20.0
 set sram_strap_offset 10.0
 
+# floorplan
+set tie_cells {{sg13g2_tiehi L_HI} {sg13g2_tielo L_LO}}
+set tie_separation 1
+
 # placement
 set place_density 0.45
 set place_seed 1
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # repair at placement
-set max_wire_length 1500
+# A single-drive buffer on 1.2 mm of wire read 2.85 ns of slew at the slow corner once
+# extracted (limit 2.51 ns), where the placement estimate had passed it.
+set max_wire_length 800
 set slew_margin 10
 set cap_margin 10
 set setup_margin 0.1
