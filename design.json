@@ -77,7 +77,8 @@
       "+test=region",
       "+test=errors",
       "+test=resets_rx",
-      "+test=resets_core"
+      "+test=resets_core",
+      "+test=merge_findings"
     ]
   },
   "spec": "doc/interface.rst",

@@ -272,7 +272,7 @@ and the management reply. For that flow these rules apply, in order:
    counted as a duplicate; the expected number then advances by one. If the only head
    holding the expected number is bad, it is dropped and the expected number stays, so
    a good copy arriving later on the other path still plays. If both hold it and both are
-   bad, both are dropped and the expected number stays too, because a garbled header can
+   bad, both are dropped without a count and the expected number stays too, because a garbled header can
    carry the number of a packet whose good copy is still on its way. A bad head never
    moves the expected number.
 4. A due bad head that does not hold the expected number is dropped.
@@ -576,6 +576,10 @@ the handshake that restarts it.
 
 A receive port takes frames whose ``sop`` comes 16 or more cycles of its receive clock
 after its own reset and the core reset have both been released. A frame that starts
-earlier is discarded whole, never in part. The output port offers nothing until 4 core
+while either reset is asserted is discarded whole. One that starts after both releases
+but before those 16 cycles may be taken or discarded, and is never passed in part. The
+port opens about 5 receive cycles after the later release, but the synchronizers of the
+two resets leave that point uncertain by up to three receive cycles, so only the bound is
+given. The output port offers nothing until 4 core
 cycles after ``rst_core_n`` is released, and a management frame sent after the receive
 port is ready again is executed as usual.

@@ -25,6 +25,9 @@ package sps_model_pkg;
   localparam int CROSS_WINDOW  = 48;
   // A dropped copy is counted free of storage this long after its decision.
   localparam int FREE_SLACK    = 256;
+  // Cycles the block may take for each decision on one flow when several are due at
+  // once: the head's refill from the descriptor memory and a turn of the round robin.
+  localparam int DECISION_CYCLES = 16;
 
   // flow counters
   localparam int C_PLAYED = 0, C_LOST = 1, C_DUP = 2, C_BAD_A = 3, C_BAD_B = 4,
@@ -180,6 +183,7 @@ package sps_model_pkg;
     bit          optional;
     bit          lone;
     longint      start;
+    longint      extra;
     copy_t       copy;
     copy_t       twin;
   endclass
@@ -219,6 +223,7 @@ package sps_model_pkg;
     bit          synced [FLOWS];
     bit [15:0]   expected [FLOWS];
     int          off [FLOWS];
+    longint      owed [FLOWS];
     longint      last_activity [FLOWS];
 
     played_t     out_q [$];
@@ -247,6 +252,7 @@ package sps_model_pkg;
     copy_t       pending_free [$];
     recent_t     recent [2][$];
     longint      rx_reset_t [2];
+    longint      core_reset_t;
 
     longint      now_t;
     longint      ready_low;
@@ -271,6 +277,7 @@ package sps_model_pkg;
     // Core reset: every table entry, counter, delay line and merge state is cleared
     function void core_reset(longint t);
       now_t = t;
+      core_reset_t = t;
       for (int f = 0; f < FLOWS; f++) begin
         tbl[f] = new;
         obs_played[f].clear();
@@ -278,6 +285,7 @@ package sps_model_pkg;
         synced[f] = 0;
         expected[f] = 0;
         off[f] = 0;
+        owed[f] = 0;
         last_activity[f] = -(longint'(1) << 40);
         for (int p = 0; p < 2; p++) begin
           fifo[2*f+p].delete();
@@ -334,9 +342,9 @@ package sps_model_pkg;
     endfunction
 
     // A frame completed at a receive port. cut is 1 when the driver saw a reset during
-    // the frame or started it before the port was ready: the frame is discarded and may
-    // be counted as errored. cut is 2 for a start within two cycles of ready, which the
-    // block may take or discard.
+    // the frame or started it while a reset was asserted: the frame is discarded and may
+    // be counted as errored. cut is 2 for a start after the resets are released but
+    // before the port is ready, which the block may take or discard.
     function frame_class_t frame_in(int p, bytes_t d, bit fcs_err, int cut, longint t,
                                     int unsigned pkt_id, output int flow_out,
                                     output bit [15:0] seq_out);
@@ -348,6 +356,13 @@ package sps_model_pkg;
       now_t = t;
       // reported after a receive reset that it preceded
       if (cut == 0 && t <= rx_reset_t[p] && t >= rx_reset_t[p] - CROSS_WINDOW) cut = 2;
+
+      // The MAC reports a frame half a receive cycle after its last word, so a core
+      // reset can fall in between. The frame was still crossing and is lost with it.
+      if (t <= core_reset_t) begin
+        gc[p ? G_ERR_B : G_ERR_A].add_maybe();
+        return CL_DISCARDED;
+      end
       if (cut == 1) begin
         gc[p ? G_ERR_B : G_ERR_A].add_maybe();
         return CL_DISCARDED;
@@ -364,7 +379,7 @@ package sps_model_pkg;
         return CL_DISCARDED;
       end
       if (is_mgmt(d)) begin
-        if (cut == 2) issue("management frame started just short of the port being ready");
+        if (cut == 2) issue("management frame started before the port was ready");
         mgmt_in(p, d, t);
         note_recent(p, t, CL_MGMT, -1, null);
         return CL_MGMT;
@@ -541,6 +556,18 @@ package sps_model_pkg;
       else        return c.arrival + d - (off[f] > 0 ? off[f] : 0);
     endfunction
 
+    // Distance of a head from a reference number, modulo 2^16: ahead in 1 to 32,767,
+    // behind in 1 to 32,768 (exactly 2^15 counts as behind)
+    function int ahead_of(bit [15:0] head, bit [15:0] ref_seq);
+      bit [15:0] d = head - ref_seq;
+      return d < 16'h8000 ? int'(d) : -int'(16'(ref_seq - head));
+    endfunction
+
+    function bit far_from(bit [15:0] a, bit [15:0] b);
+      int d = ahead_of(a, b);
+      return d > 1024 || d < -1024;
+    endfunction
+
     // Merge rules of one flow, applied until nothing changes in this cycle
     function void step_flow(int f, longint t);
       for (int guard = 0; guard < 64; guard++) begin
@@ -554,16 +581,31 @@ package sps_model_pkg;
         end
         if (!has[0] && !has[1]) return;
 
-        // a good head far behind the expected number ends synchronization
-        if (synced[f])
-          for (int p = 0; p < 2; p++)
-            if (has[p] && h[p].good) begin
-              int b = seq_behind(h[p].seq, expected[f]);
-              if (b == 32768) issue($sformatf("flow %0d head %0d exactly 2^15 from expected %0d", f, h[p].seq, expected[f]));
-              if (b > 1024 && b <= 32768) synced[f] = 0;
-            end
+        // rule 1: a far good head is dropped while the other path's head is good and
+        // near ahead of the expected number, and far from it as well
+        if (synced[f]) begin
+          changed = 0;
+          for (int p = 0; p < 2 && !changed; p++) begin
+            int q = 1 - p;
+            int a;
+            if (!has[p] || !h[p].good || !far_from(h[p].seq, expected[f])) continue;
+            if (ahead_of(h[p].seq, expected[f]) == -32768)
+              issue($sformatf("flow %0d head %0d exactly 2^15 from expected %0d", f, h[p].seq, expected[f]));
+            if (!has[q] || !h[q].good || !far_from(h[p].seq, h[q].seq)) continue;
+            a = ahead_of(h[q].seq, expected[f]);
+            if (a < 0 || a > 1024) continue;
+            void'(decide(f, t));
+            take(f, p);
+            count_dup(f, h[p]);
+            changed = 1;
+          end
+          if (changed) continue;
 
-        // rule 1
+          // otherwise a good head far behind ends synchronization
+          for (int p = 0; p < 2; p++)
+            if (has[p] && h[p].good && ahead_of(h[p].seq, expected[f]) < -1024) synced[f] = 0;
+        end
+
         if (!synced[f]) begin
           int pick = -1;
           if (due[0] && h[0].good) pick = 0;
@@ -579,7 +621,10 @@ package sps_model_pkg;
               take(f, p);
               changed = 1;
             end
-          if (changed) continue;
+          if (changed) begin
+            void'(decide(f, t));
+            continue;
+          end
           return;
         end
 
@@ -594,23 +639,23 @@ package sps_model_pkg;
               changed = 1;
             end
           end
-        if (changed) continue;
+        if (changed) begin
+          void'(decide(f, t));
+          continue;
+        end
 
         // rule 3
         for (int p = 0; p < 2; p++) holds[p] = has[p] && h[p].seq == expected[f];
         if ((holds[0] && due[0]) || (holds[1] && due[1])) begin
+          longint queued = decide(f, t);
           for (int p = 0; p < 2; p++) if (holds[p]) take(f, p);
           if (holds[0] && h[0].good) begin
             if (holds[1] && h[1].good && !h[0].maybe && !h[1].maybe)
-              off[f] = int'(h[1].arrival - h[0].arrival);
-            play(f, h[0], holds[1] ? h[1] : null, t);
+              measure(f, h[1].arrival - h[0].arrival);
+            play(f, h[0], holds[1] ? h[1] : null, t, queued);
             expected[f]++;
           end else if (holds[1] && h[1].good) begin
-            play(f, h[1], holds[0] ? h[0] : null, t);
-            expected[f]++;
-          end else if (holds[0] && holds[1]) begin
-            if (h[0].maybe || h[1].maybe) fc[f][C_LOST].add_maybe();
-            else fc[f][C_LOST].add(t);
+            play(f, h[1], holds[0] ? h[0] : null, t, queued);
             expected[f]++;
           end
           continue;
@@ -623,7 +668,10 @@ package sps_model_pkg;
             take(f, p);
             changed = 1;
           end
-        if (changed) continue;
+        if (changed) begin
+          void'(decide(f, t));
+          continue;
+        end
 
         // rule 5
         if (!holds[0] && !holds[1]) begin
@@ -647,6 +695,26 @@ package sps_model_pkg;
       issue($sformatf("flow %0d merge did not settle", f));
     endfunction
 
+    // One decision on flow f at cycle t. Returns how much longer than one decision's
+    // time it may wait behind earlier decisions on the flow that the block has not yet
+    // taken; the timing allowance of a played packet already holds one.
+    function longint decide(int f, longint t);
+      longint queued = owed[f] > t ? owed[f] - t : 0;
+      owed[f] = t + queued + DECISION_CYCLES;
+      return queued > DECISION_CYCLES ? queued - DECISION_CYCLES : 0;
+    endfunction
+
+    // A good pair sets the offset unless the difference cannot come from twins. The
+    // block measures on its own time base, a few cycles off ours, so a difference that
+    // close to the bound has no certain outcome.
+    function void measure(int f, longint d);
+      longint limit = tbl[f].delay < 32767 ? longint'(tbl[f].delay) : 32767;
+      longint m = d < 0 ? -d : d;
+      if (m > limit - 8 && m <= limit + 8)
+        issue($sformatf("flow %0d measured offset %0d within 8 cycles of its bound %0d", f, d, limit));
+      if (m <= limit) off[f] = int'(d);
+    endfunction
+
     function void take(int f, int p);
       copy_t c = fifo[2*f+p].pop_front();
       last_activity[f] = now_t;
@@ -660,7 +728,7 @@ package sps_model_pkg;
 
     // A played copy and the twin dropped with it. The twin goes with the played
     // copy's read, so it is released when the packet is seen leaving.
-    function void play(int f, copy_t c, copy_t twin, longint t);
+    function void play(int f, copy_t c, copy_t twin, longint t, longint queued);
       played_t pk = new;
       pk.flow = f;
       pk.seq = c.seq;
@@ -668,6 +736,7 @@ package sps_model_pkg;
       pk.path = c.path;
       pk.data = c.data;
       pk.start = t;
+      pk.extra = queued;
       pk.copy = c;
       pk.twin = twin;
       pk.lone = twin == null;
@@ -823,8 +892,8 @@ package sps_model_pkg;
         if (!flow_idle_hi(f) || t - last_activity[f] < FREE_SLACK)
           issue($sformatf("region write of flow %0d too close to its last packet", f));
       end
+      // the flow stays synchronized on its expected number
       tbl[f] = e;
-      synced[f] = 0;
       off[f] = e.offset;
       return 0;
     endfunction

@@ -139,9 +139,9 @@ module tb_mac #(
           cur = fr;
           word = 0;
           words = (fr.data.size() + 7) / 8;
-          // a start just short of ready may go either way: the block counts the 16
-          // cycles from its own view of the release
-          if (edge_next < ready_at - 2.0 * rx_period[PATH]) cur_cut = 1;
+          // a start while a reset is asserted is discarded; one after the release but
+          // before the port is ready may go either way
+          if (edge_next < ready_at - 16.0 * rx_period[PATH]) cur_cut = 1;
           else if (edge_next < ready_at) cur_cut = 2;
           else cur_cut = 0;
           // keep the fraction of a cycle, so the average rate is exact

@@ -179,11 +179,11 @@
     expect_no_overflow(rd);
   endtask
 
-  // Back pressure: out_ready random every cycle under mixed lengths, then out_ready low
-  // for 20 us while 1,510-byte frames at line rate fill the ring
+  // Back pressure: out_ready random every cycle under mixed lengths, then toggling every
+  // cycle, then out_ready low for 20 us while 1,510-byte frames at line rate fill the ring
   task automatic run_backpressure();
     bytes_t rd [FLOWS], gr;
-    real t;
+    real t0, t;
     power_on(64);
     for (int f = 0; f < FLOWS; f++) skew_ns[f] = 100.0 * period_core;
     configure_all(2400);
@@ -194,6 +194,15 @@
     t = stream($realtime + 200.0, 150, ALL, 60, 600, 0.5);
     at_time(t);
     drain();
+
+    // out_ready toggling every cycle, one cycle held halfway to swap its phase
+    rdy_mode = 3;
+    t0 = $realtime + 200.0;
+    t = stream(t0, 160, ALL, 60, 600, 0.3);
+    at_time((t0 + t) / 2.0);
+    rdy_hold = 1;
+    at_time(t);
+    drain(30000);
     rdy_mode = 0;
 
     t = $realtime + 200.0;
@@ -555,4 +564,118 @@
     end
     drain();
     read_all(rd, gr);
+  endtask
+
+  // One packet of flow f from base time t, path B skew_ns[f] after path A (before it when
+  // negative); extra_a and extra_b hold one copy back further
+  function automatic void send_packet(int f, real t, impair_t fa = IMP_NONE, impair_t fb = IMP_NONE,
+                                      int arg_a = 0, int arg_b = 0, real extra_a = 0.0,
+                                      real extra_b = 0.0);
+    real ta = t + (skew_ns[f] < 0 ? -skew_ns[f] : 0.0) + extra_a;
+    real tb = t + (skew_ns[f] > 0 ? skew_ns[f] : 0.0) + extra_b;
+    void'(emit(f, next_seq[f], 60, ta, tb, fa, fb, arg_a, arg_b));
+    next_seq[f]++;
+  endfunction
+
+  // count packets of flow f, one every step from t; returns the time of the next slot
+  function automatic real send_run(int f, real t, int count, real step);
+    for (int i = 0; i < count; i++) send_packet(f, t + real'(i) * step);
+    return t + real'(count) * step;
+  endfunction
+
+  // The cases found by the merge models, one flow each and all at once, with light random
+  // traffic on flows 6 and 7. Each flow starts at its own fraction of a microsecond, so
+  // copies of different flows seldom queue behind each other at a MAC, and times are
+  // chosen so that no outcome depends on a race of less than 40 cycles.
+  task automatic run_merge_findings();
+    bytes_t rd [FLOWS], gr;
+    real t0, t, t_end;
+    real start [FLOWS];
+    bit [15:0] s;
+    flow_entry e;
+    int delay [FLOWS] = '{1000, 2000, 3063, 3063, 2000, 3000, 3000, 3000};
+    power_on(64);
+    for (int f = 0; f < FLOWS; f++) skew_ns[f] = 20000.0;
+    skew_ns[0] = 100.0 * period_core;
+    skew_ns[4] = -1000.0 * period_core;
+    for (int f = 0; f < FLOWS; f++) begin
+      cfg[f] = make_entry(f, delay[f], f == 5 ? 0 : int'(skew_ns[f] / period_core), REGION * f, REGION);
+      write_flow(f, cfg[f]);
+    end
+    t0 = $realtime + 1000.0;
+    for (int f = 0; f < FLOWS; f++) start[f] = t0 + 230.0 * real'(f);
+    start[3] += 1000.0;
+    t_end = stream(t0, 160, 8'hC0, 60, 200, 0.1);
+
+    // Flow 0: packet n plays from A while B's copy of n, garbled to n+1 and 40 cycles
+    // late, meets A's bad copy of n+1. Both bad heads go and B's good n+1, 20 cycles
+    // late, must play, with nothing counted lost. Then the same with the paths swapped.
+    t = send_run(0, start[0], 10, 1000.0);
+    s = next_seq[0];
+    send_packet(0, t, IMP_NONE, IMP_SEQ, 0, int'(16'(s + 16'd1)), 0.0, 40.0 * period_core);
+    send_packet(0, t + 1000.0, IMP_BAD_UDP, IMP_NONE, 0, 0, 0.0, 20.0 * period_core);
+    t = send_run(0, t + 2000.0, 10, 1000.0);
+    s = next_seq[0];
+    send_packet(0, t, IMP_SEQ, IMP_NONE, int'(16'(s + 16'd1)), 0, 40.0 * period_core);
+    send_packet(0, t + 1000.0, IMP_NONE, IMP_BAD_UDP);
+    void'(send_run(0, t + 2000.0, 10, 1000.0));
+
+    // Flow 1: old packets S to S+19, S+50 on B alone, then a sender restart back to S+20
+    // 18 us later. B's old S+50 waits behind A's new S+20 to S+49 and meets A's new S+50
+    // 28 us apart, more than the delay of 2,000 cycles, so the offset must stay at 1,750:
+    // S+51 on A alone and S+52 on B alone must each fall due at their twin's time.
+    s = next_seq[1];
+    t = send_run(1, start[1], 20, 1000.0);
+    next_seq[1] = s + 16'd50;
+    send_packet(1, t, IMP_SKIP, IMP_NONE);
+    next_seq[1] = s + 16'd20;
+    t = send_run(1, t + 18000.0, 31, 1000.0);
+    send_packet(1, t + 10000.0, IMP_NONE, IMP_SKIP);
+    send_packet(1, t + 11000.0, IMP_SKIP, IMP_NONE);
+    void'(send_run(1, t + 12000.0, 10, 1000.0));
+
+    // Flows 2 and 3: a sender restart 20,000 numbers back and forward, B 20 us late and
+    // the last five old packets lost on A, so A's new packets reach its head while B still
+    // plays old ones. Afterwards one copy is lost on A and one on B.
+    for (int f = 2; f < 4; f++) begin
+      t = send_run(f, start[f], 20, 2000.0);
+      for (int i = 0; i < 5; i++) send_packet(f, t + real'(i) * 2000.0, IMP_SKIP, IMP_NONE);
+      if (f == 2) next_seq[f] -= 16'd20000;
+      else next_seq[f] += 16'd20000;
+      t += 10000.0;
+      for (int i = 0; i < 60; i++)
+        send_packet(f, t + real'(i) * 2000.0, i == 40 ? IMP_SKIP : IMP_NONE, i == 45 ? IMP_SKIP : IMP_NONE);
+    end
+
+    // Flow 4, B 1,000 cycles early: 1,024 numbers lost on both paths, the next packet on
+    // B alone (1,024 ahead), then pairs whose A copy is 1,025 ahead but next to B's head
+    t = send_run(4, start[4], 10, 1000.0);
+    next_seq[4] += 16'd1024;
+    send_packet(4, t, IMP_SKIP, IMP_NONE);
+    void'(send_run(4, t + 1000.0, 10, 1000.0));
+
+    // Flow 5, B 20 us late and a nominal offset of 0: the flow synchronizes on A, which
+    // plays n-1 and n alone while B's n waits behind B's copy of n-1, bad with a far
+    // number. The entry is rewritten with the offset 1,750 before that copy falls due:
+    // B's n must not play again. n+1 comes on B alone and must be timed on the new
+    // offset. Later the entry is rewritten again (offset 1,600) while pairs flow.
+    s = next_seq[5];
+    send_packet(5, start[5], IMP_NONE, IMP_SEQ, 0, int'(16'(s + 16'd30000)));
+    send_packet(5, start[5] + 1000.0);
+    send_packet(5, start[5] + 60000.0, IMP_SKIP, IMP_NONE);
+    void'(send_run(5, start[5] + 61000.0, 40, 1000.0));
+    at_time(start[5] + 1000.0 + real'(delay[5]) * period_core + 5000.0);
+    e = cfg[5].copy();
+    e.offset = 1750;
+    write_flow(5, e);
+    at_time(start[5] + 80000.0);
+    e.offset = 1600;
+    write_flow(5, e);
+
+    at_time(t0 + 250000.0);
+    if (t_end > $realtime) at_time(t_end);
+    drain();
+    read_all(rd, gr);
+    if (repeated != 0 || reordered != 0)
+      fail($sformatf("%0d packets left twice and %0d after a later packet of their flow", repeated, reordered));
   endtask

@@ -134,7 +134,7 @@ module waitara_sps_tb;
   // ---------------------------------------------------------------------------------
   // output ready
 
-  int rdy_mode = 0;         // 0 high, 1 short random lows, 2 random every cycle
+  int rdy_mode = 0;         // 0 high, 1 short random lows, 2 random every cycle, 3 toggling
   int rdy_low_pm = 0;
   int rdy_low_max = 1;
   int rdy_high_pm = 1000;
@@ -157,6 +157,7 @@ module waitara_sps_tb;
         rdy_low_left = rand_range(0, rdy_low_max - 1);
       end else out_ready = 1'b1;
     end else if (rdy_mode == 2) out_ready = chance(rdy_high_pm);
+    else if (rdy_mode == 3) out_ready = ~out_ready;
     else out_ready = 1'b1;
   end
 
@@ -251,6 +252,7 @@ module waitara_sps_tb;
     string s;
     s = $sformatf("flow %0d seq %0d id %0d path %s, %0d bytes, due cycle %0d",
                   p.flow, p.seq, p.pkt_id, p.path ? "B" : "A", p.data.size(), p.start);
+    if (p.extra > 0) s = {s, $sformatf(" behind %0d cycles of decisions", p.extra)};
     if (p.has_alt) s = {s, ", either copy"};
     if (p.optional) s = {s, ", optional"};
     return s;
@@ -271,7 +273,7 @@ module waitara_sps_tb;
       ev = port_events[k];
       port_events.delete(k);
       cls = model.frame_in(ev.path, ev.data, ev.fcs_err, ev.cut, ev.eop_cycle, ev.pkt_id, fl, sq);
-      if (intent_check && !ev.cut && cls != ev.intent)
+      if (intent_check && !ev.cut && ev.eop_cycle > model.core_reset_t && cls != ev.intent)
         fail($sformatf("bench: frame id %0d on path %s meant as %s was taken as %s by the model",
                        ev.pkt_id, ev.path ? "B" : "A", ev.intent.name(), cls.name()));
       if (cls == CL_GOOD && ev.pkt_id != 0) good_flow[ev.pkt_id] = fl;
@@ -305,10 +307,10 @@ module waitara_sps_tb;
       for (int i = 0; i < exp_media[f].size(); i++) begin
         expect_t e = exp_media[f][i];
         if (e.p.optional || e.started) continue;
-        if (!e.late && avail - e.avail_start > ALLOW) begin
+        if (!e.late && avail - e.avail_start > ALLOW + e.p.extra) begin
           e.late = 1;
           fail($sformatf("late: %s has not started %0d usable cycles after it fell due",
-                         exp_text(e.p), ALLOW));
+                         exp_text(e.p), ALLOW + e.p.extra));
         end
         break;
       end
@@ -335,7 +337,8 @@ module waitara_sps_tb;
     pkt_exp = e;
     if (e == null) return;
     e.started = 1;
-    if (avail - e.avail_start > ALLOW && !e.late && (e.p == null || !e.p.optional)) begin
+    if (avail - e.avail_start > ALLOW + (e.p != null ? e.p.extra : 0) && !e.late &&
+        (e.p == null || !e.p.optional)) begin
       e.late = 1;
       if (e.p != null) fail($sformatf("late: %s started %0d usable cycles after it fell due",
                                       exp_text(e.p), avail - e.avail_start));
@@ -960,7 +963,8 @@ module waitara_sps_tb;
       "region",
       "errors",
       "resets_rx",
-      "resets_core": started = 1;
+      "resets_core",
+      "merge_findings": started = 1;
       default: begin
         fail({"unknown test ", test});
         finish_run();
@@ -1054,6 +1058,14 @@ module waitara_sps_tb;
     wait (started);
     if (test == "resets_core") begin
       run_resets_core();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test == "merge_findings") begin
+      run_merge_findings();
       finish_run();
     end
   end
