@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had no part in it and we
 only the requirements and the plan. Each worked concrete cases through it and reported
 faults that they could show. The table keeps each finding, the fix that went into the
 plan (or the reason for none), and the test or run that covers it. A second reading of
-the plan added DR-10 to DR-15. Which of these runs pass today is in ``signoff/pending`` and
+the plan added DR-10 to DR-15, and the model checking of the merge rules DR-16 to DR-19. Which of these runs pass today is in ``signoff/pending`` and
 the README.
 
 .. list-table::
@@ -29,8 +29,8 @@ the README.
      - After reset the expected number is 0 while the sender starts at 40,000; every
        packet compares as older and is dropped uncounted.
      - high
-     - Per-flow synchronized bit, cleared by reset, entry writes and a head more than
-       1,024 behind; while clear the expected number is loaded from the first due head.
+     - Per-flow synchronized bit, cleared by reset and by a good head more than 1,024
+       behind; while clear the expected number is loaded from the first due head.
      - bench ``seqnum`` (random starts, table write, backward jump, outage over 2^15 numbers)
    * - DR-3
      - 16 flows of 1,510-byte frames at line rate need 144-word fixed regions each, 2,304
@@ -131,3 +131,34 @@ the README.
        a management frame; then any number executes. Twins arrive within 40 us, so they
        are still dropped.
      - bench ``mgmt_skew`` (processor restart, core reset at high numbers)
+   * - DR-16
+     - Packet *n* plays from A; B's bad copy of *n* carries the number *n* + 1, and A's copy
+       of *n* + 1 is bad. Both bad heads hold the expected number, it advances, and B's
+       good copy of *n* + 1 is dropped as a late twin.
+     - high
+     - Two bad heads holding the expected number are dropped and the number stays; a bad
+       head never moves it.
+     - bench ``merge_findings`` (flow 0)
+   * - DR-17
+     - After a sender restart B still holds an old copy with the number of A's first new
+       packet. The pair measures an offset of thousands of cycles, and every lone copy is
+       then timed on it.
+     - medium
+     - A measured offset larger than the flow's delay, or than 32,767 cycles, is ignored.
+     - bench ``merge_findings`` (flow 1)
+   * - DR-18
+     - After a restart half the sequence space away, an old copy on B is neither behind
+       nor nearest ahead while A holds the expected number. It holds B for up to 32,767
+       packets, then resynchronizes the flow and repeats or reorders packets.
+     - high
+     - Far-head rule in rule 1: a good head more than 1,024 from the expected number is
+       dropped while the other path's good head is near it and far from this one.
+     - bench ``merge_findings`` (flows 2 to 4)
+   * - DR-19
+     - A live flow's entry is rewritten while B's copy of an already played packet waits
+       behind a bad copy. The write cleared synchronization, so that copy set the
+       expected number and played again.
+     - high
+     - An entry write returns the offset to ``nominal_offset`` and keeps the synchronized
+       bit and the expected number.
+     - bench ``merge_findings`` (flow 5)
