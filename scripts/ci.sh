@@ -27,16 +27,31 @@ step() {
 signoff_step() {
   local out=$1
   shift
-  signoff run signoff/waitara_sps.toml -j 8 --out "$out" "$@"
+  signoff run signoff/waitara_sps.toml -j 6 --out "$out" "$@"
 }
 
-# Mutants join once the bench passes, and coverage at RTL freeze.
-step function   signoff_step build/ci/signoff-function --only lock,design,bench
-step flow       make place
-step equivalence make equivalence
+# The bench, coverage and mutants need only the sources, so they run beside the flow:
+# six jobs there and eight in the flow. Their result is reported after the flow's steps.
+signoff_step build/ci/signoff-function --only lock,design,bench,coverage,mutants \
+  > build/ci/function.log 2>&1 &
+function_pid=$!
+
+step flow       make place THREADS=8
+step equivalence make equivalence THREADS=8
 step early      make early
 step floorplan  make check-floorplan
 step floorplan_refuses_bad_input make check-floorplan-fails
+
+echo "== function: signoff run --only lock,design,bench,coverage,mutants"
+if wait "$function_pid"; then
+  passed=$((passed + 1))
+  echo "   passed"
+else
+  failed=$((failed + 1))
+  failures+=("function")
+  echo "   FAILED, last lines of build/ci/function.log:"
+  tail -n 30 build/ci/function.log | sed 's/^/   | /'
+fi
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
