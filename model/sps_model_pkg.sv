@@ -341,10 +341,18 @@ package sps_model_pkg;
       recent[p].delete();
     endfunction
 
+    // A receive reset caught a frame whose first words reached the core long before:
+    // the front end ends it as errored at the reset
+    function void rx_cut(int p, longint t);
+      now_t = t;
+      gc[p ? G_ERR_B : G_ERR_A].add(t);
+    endfunction
+
     // A frame completed at a receive port. cut is 1 when the driver saw a reset during
     // the frame or started it while a reset was asserted: the frame is discarded and may
     // be counted as errored. cut is 2 for a start after the resets are released but
-    // before the port is ready, which the block may take or discard.
+    // before the port is ready, which the block may take or discard. cut is 3 for a
+    // frame that rx_cut has already counted.
     function frame_class_t frame_in(int p, bytes_t d, bit fcs_err, int cut, longint t,
                                     int unsigned pkt_id, output int flow_out,
                                     output bit [15:0] seq_out);
@@ -354,6 +362,7 @@ package sps_model_pkg;
       flow_out = -1;
       seq_out = 0;
       now_t = t;
+      if (cut == 3) return CL_DISCARDED;
       // reported after a receive reset that it preceded
       if (cut == 0 && t <= rx_reset_t[p] && t >= rx_reset_t[p] - CROSS_WINDOW) cut = 2;
 

@@ -274,6 +274,11 @@ package sps_tb_pkg;
   int        idle_noise = 0;
   bit        align_ready [2];
   int        sop_count [2];
+  // the frame each MAC is sending
+  longint    tx_sop_cycle [2];
+  int        tx_left [2];
+  bit        tx_clean [2];
+  bit        tx_counted [2];
   int unsigned next_pkt_id = 1;
 
   function automatic void tx_insert(int p, tx_frame fr);

@@ -64,6 +64,7 @@ module tb_mac #(
     data    = w;
     keep    = last ? k : 8'hFF;
     last_eop = last;
+    tx_left[PATH] = last ? 0 : words - 1 - word;
   endtask
 
   // what the port saw on the last rising edge
@@ -77,6 +78,7 @@ module tb_mac #(
 
   // Words change on the falling edge, half a cycle away from the port's sampling edge
   initial begin
+    tx_left[PATH] = -1;
     idle();
     forever begin
       @(negedge clk);
@@ -91,12 +93,17 @@ module tb_mac #(
 
       // the word sampled on the last rising edge
       if (valid === 1'b1) begin
-        if (edge_reset) cur_cut = 1;
+        if (edge_reset) begin
+          cur_cut = 1;
+          tx_clean[PATH] = 0;
+        end
         if (last_eop && cur != null) begin
-          cur.cut = cur_cut;
+          cur.cut = tx_counted[PATH] ? 3 : cur_cut;
           cur.eop_cycle = edge_cycle;
           port_events.push_back(cur);
           cur = null;
+          tx_left[PATH] = -1;
+          tx_clean[PATH] = 0;
         end
       end
       last_eop = 0;
@@ -144,6 +151,9 @@ module tb_mac #(
           if (edge_next < ready_at - 16.0 * rx_period[PATH]) cur_cut = 1;
           else if (edge_next < ready_at) cur_cut = 2;
           else cur_cut = 0;
+          tx_sop_cycle[PATH] = core_cycle;
+          tx_clean[PATH] = cur_cut == 0;
+          tx_counted[PATH] = 0;
           // keep the fraction of a cycle, so the average rate is exact
           next_start = (next_start > wire_pos ? next_start : wire_pos) + real'(fr.data.size() + WIRE_EXTRA);
           sop_count[PATH]++;

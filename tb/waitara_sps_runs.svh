@@ -490,6 +490,16 @@
     end
     at_time(t + 1000.0 * period_core);
     drain();
+
+    // a long frame on path A cut by its reset well after its start: counted as errored
+    // at the reset, so a read on path B alone shows it before A sends again
+    void'(emit(0, next_seq[0], 1500, $realtime + 50.0, 0.0, IMP_NONE, IMP_SKIP));
+    next_seq[0]++;
+    after_sop(0, 120);
+    apply_reset(0, 1, 0, 32, 0);
+    core_edges(300);
+    cmd(8'h03, 0, null, 0, 2);
+    drain();
     read_all(rd, gr);
   endtask
 
@@ -584,7 +594,7 @@
   endfunction
 
   // The cases found by the merge models, one flow each and all at once, with light random
-  // traffic on flows 6 and 7. Each flow starts at its own fraction of a microsecond, so
+  // traffic on flow 7. Each flow starts at its own fraction of a microsecond, so
   // copies of different flows seldom queue behind each other at a MAC, and times are
   // chosen so that no outcome depends on a race of less than 40 cycles.
   task automatic run_merge_findings();
@@ -593,19 +603,20 @@
     real start [FLOWS];
     bit [15:0] s;
     flow_entry e;
-    int delay [FLOWS] = '{1000, 2000, 3063, 3063, 2000, 3000, 3000, 3000};
+    int delay [FLOWS] = '{1000, 2000, 3063, 3063, 2000, 3000, 1000, 3000};
     power_on(64);
     for (int f = 0; f < FLOWS; f++) skew_ns[f] = 20000.0;
     skew_ns[0] = 100.0 * period_core;
     skew_ns[4] = -1000.0 * period_core;
     for (int f = 0; f < FLOWS; f++) begin
       cfg[f] = make_entry(f, delay[f], f == 5 ? 0 : int'(skew_ns[f] / period_core), REGION * f, REGION);
+      if (f == 6) cfg[f] = make_entry(f, delay[f], -900, REGION * f, 8);
       write_flow(f, cfg[f]);
     end
     t0 = $realtime + 1000.0;
     for (int f = 0; f < FLOWS; f++) start[f] = t0 + 230.0 * real'(f);
     start[3] += 1000.0;
-    t_end = stream(t0, 160, 8'hC0, 60, 200, 0.1);
+    t_end = stream(t0, 80, 8'h80, 60, 200, 0.1);
 
     // Flow 0: packet n plays from A while B's copy of n, garbled to n+1 and 40 cycles
     // late, meets A's bad copy of n+1. Both bad heads go and B's good n+1, 20 cycles
@@ -654,6 +665,11 @@
     send_packet(4, t, IMP_SKIP, IMP_NONE);
     void'(send_run(4, t + 1000.0, 10, 1000.0));
 
+    // Flow 6, B 20 us late but a nominal offset of -900 and a delay of 1,000: A plays each
+    // packet alone 100 cycles after it arrives, and every B copy is behind when it comes.
+    // Rule 2 drops it at once, so a region of eight entries never overflows.
+    void'(send_run(6, start[6], 60, 750.0));
+
     // Flow 5, B 20 us late and a nominal offset of 0: the flow synchronizes on A, which
     // plays n-1 and n alone while B's n waits behind B's copy of n-1, bad with a far
     // number. The entry is rewritten with the offset 1,750 before that copy falls due:
@@ -675,7 +691,43 @@
     at_time(t0 + 250000.0);
     if (t_end > $realtime) at_time(t_end);
     drain();
+
+    // Every flow rewritten to delay 2,000 and offset 1,750, B 20 us late: number n lost on
+    // both paths, then n+1 bad on one path alone and late, n+2 on the other path alone,
+    // n+3 on the first path alone. Rule 5 plays n+2, the bad n+1 is then behind and
+    // dropped at once, and n+3 must still play at its due time. The second round swaps
+    // the paths. A flow decided again on the flags of the head just dropped would drop
+    // n+3 with it, which can only happen while no other flow asks for a grant, so the
+    // flows start 150 ns (13 cycles) apart.
+    for (int f = 0; f < FLOWS; f++) begin
+      skew_ns[f] = 20000.0;
+      e = cfg[f].copy();
+      e.delay = 16'd2000;
+      e.offset = 16'sd1750;
+      write_flow(f, e);
+    end
+    for (int round = 0; round < 2; round++) begin
+      t = $realtime + 1000.0;
+      for (int f = 0; f < FLOWS; f++) begin
+        real tf = t + 150.0 * real'(f);
+        next_seq[f]++;
+        if (round == 0) begin
+          send_packet(f, tf + 2000.0, IMP_SKIP, IMP_BAD_UDP, 0, 0, 0.0, 3000.0);
+          send_packet(f, tf + 4000.0, IMP_NONE, IMP_SKIP);
+          send_packet(f, tf + 6000.0, IMP_SKIP, IMP_NONE);
+        end else begin
+          send_packet(f, tf + 2000.0, IMP_BAD_UDP, IMP_SKIP, 0, 0, 3000.0, 0.0);
+          send_packet(f, tf + 4000.0, IMP_SKIP, IMP_NONE);
+          send_packet(f, tf + 6000.0, IMP_NONE, IMP_SKIP);
+        end
+        void'(send_run(f, tf + 8000.0, 2, 2000.0));
+      end
+      at_time(t + 50000.0);
+      drain();
+    end
+
     read_all(rd, gr);
+    expect_no_overflow(rd);
     if (repeated != 0 || reordered != 0)
       fail($sformatf("%0d packets left twice and %0d after a later packet of their flow", repeated, reordered));
   endtask

@@ -580,6 +580,17 @@ module waitara_sps_tb;
     #(20.0 * RX_PERIOD_NS);
   endtask
 
+  // A frame that started clean, more than CROSS_WINDOW cycles ago, with two words or more
+  // still to send is being passed to the parser: the receive reset must end it as errored.
+  function automatic void cut_inside(int p);
+    if (tx_clean[p] && tx_left[p] >= 2 && core_cycle - tx_sop_cycle[p] > CROSS_WINDOW) begin
+      tx_counted[p] = 1;
+      model.rx_cut(p, core_cycle);
+      info($sformatf("receive reset on path %s %0d cycles into a frame: counted as errored",
+                     p ? "B" : "A", core_cycle - tx_sop_cycle[p]));
+    end
+  endfunction
+
   // Assert the chosen resets together at an arbitrary point, hold them for the given
   // number of core cycles, and release them together.
   task automatic apply_reset(bit core, bit rx_a, bit rx_b, int cycles, bit flip_ready = 1);
@@ -594,6 +605,10 @@ module waitara_sps_tb;
     end
     if (rx_a) model.rx_reset(0, core_cycle);
     if (rx_b) model.rx_reset(1, core_cycle);
+    if (!core) begin
+      if (rx_a) cut_inside(0);
+      if (rx_b) cut_inside(1);
+    end
     #(real'(cycles) * period_core + 0.01 + real'(rand_range(0, 999)) * 0.001 * RX_PERIOD_NS);
     if (core) rst_core_n = 1'b1;
     if (rx_a) rst_rx_a_n = 1'b1;
