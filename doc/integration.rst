@@ -8,8 +8,8 @@ modes. This page lists what the chip's integration has to provide around it.
 Outline and pins
 ----------------
 
-The block is an L: a bounding box of 5,056.32 x 3,160.08 um whose upper-right quarter,
-above and right of the inner corner at (2,528.16, 1,580.04), belongs to the MAC/PCS pair.
+The block is an L: a bounding box of 5,116.80 x 3,197.88 um whose upper-right quarter,
+above and right of the inner corner at (2,558.40, 1,598.94), belongs to the MAC/PCS pair.
 Path A's pins sit on the notch's bottom edge and path B's on its inner edge, each in the
 MACs' bit order (``flow/pin_order.txt``), so the MAC outputs reach them without
 crossing. The output stream and ``out_ready`` are on the left edge, toward the

@@ -442,12 +442,14 @@ Floorplan
 ---------
 
 The outline is an L: a bounding box of 1.6 : 1 with its upper-right quarter left to the
-MAC/PCS pair. At ``FLOWS`` = 8 the scan-inserted cells take 1.686 mm2 and the SRAMs
-4.461 mm2, so 52% utilization gives an L core of 11.806 mm2 in a die of
-5,056.32 x 3,160.08 um, with the inner corner at (2,528.16, 1,580.04).
+MAC/PCS pair. At ``FLOWS`` = 8 the scan-inserted cells of the frozen RTL, with one tie
+cell for each tied pin, take 1.837 mm2 and the SRAMs 4.461 mm2, so 52% utilization gives
+an L core of 12.092 mm2 in a die of 5,116.80 x 3,197.88 um (12.272 mm2), with the inner
+corner at (2,558.40, 1,598.94). The core polygon is inset 10.08 um in x and 11.34 um in
+y from the die's edges.
 
-Each quarter is about 1,580 um tall. Two rows of 2048x64 SRAMs (626.70 um each) leave
-a channel of 304 um between them, above the 180 um that its roughly 550 signals need on
+Each quarter is about 1,599 um tall. Two rows of 2048x64 SRAMs (626.70 um each) leave
+a channel of 323 um between them, above the 180 um that its roughly 550 signals need on
 Metal3 and Metal5.
 
 .. list-table::
