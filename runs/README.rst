@@ -3,7 +3,9 @@ Runs
 
 One row per run that decided something. WNS and TNS are setup at the slow corner in
 ``func`` mode; hold is the worst hold slack at the fast corner. Each row has a record
-in this folder.
+in this folder. ``signoff.csv`` is not written by hand: ``signoff run
+signoff/waitara_sps.toml --record`` writes the whole run's main figures there, and
+later runs are held within 2% of them.
 
 .. list-table::
    :header-rows: 1
@@ -78,3 +80,23 @@ in this folder.
      - 0 router violations; DRC not reached
      - 6.19 (cells and SRAMs)
      - signoff_second.rst
+   * - merge-rule RTL, slack and electrical only
+     - RTL 8e94823
+     - sign-off slack and electrical
+     - +0.544
+     - 0.00
+     - +0.059
+     - not read
+     - 0 router violations
+     - not read
+     - slew_tie_cells.rst
+   * - tie cell per load, frozen RTL, whole sign-off
+     - flow b8a4385, RTL 8e94823
+     - sign-off
+     - +0.780
+     - 0.00
+     - +0.043
+     - 2 edges over the cut capacity, none short of tracks
+     - 0 router violations; DRC 0 markers in the parts that finished, two parts timed out
+     - 6.30 (cells and SRAMs at the floorplan)
+     - signoff_third.rst

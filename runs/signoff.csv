@@ -1,0 +1,19 @@
+name,figure,value
+waitara_sps,bench_cycles,16880
+waitara_sps,bench_lost_packets,0
+waitara_sps,bench_output_beat_pct,100
+waitara_sps,bench_reordered_packets,0
+waitara_sps,bench_repeated_packets,0
+waitara_sps,cell_area_um2,2.04046e+06
+waitara_sps,core_area_um2,1.61829e+07
+waitara_sps,die_area_um2,1.63629e+07
+waitara_sps,excepted_endpoints,17174
+waitara_sps,exceptions,18
+waitara_sps,hold_slack_ns,0.043005
+waitara_sps,max_delays_ns,69.256
+waitara_sps,period_ns,11.428
+waitara_sps,power_mw,79.9409
+waitara_sps,setup_slack_ns,0.77986
+waitara_sps,synth_cells,70795
+waitara_sps,timed_endpoints,95841
+waitara_sps,wire_length_um,7.98134e+06
