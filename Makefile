@@ -30,7 +30,7 @@ include tools/tools.mk
 
 .PHONY: all ci synth floorplan place cts route finish gds layout early check-floorplan check-floorplan-fails \
         check-flow-fails check-clocks check-hold-buffers check-gds-layers own-checks check-layout-fails \
-        power-sources signoff images clean-flow
+        power-sources signoff images clean-flow check-reset-domains check-reset-domains-fails
 
 all: layout
 
@@ -112,6 +112,18 @@ check-floorplan-fails:
 check-flow-fails: $(RESULTS)/pdn.odb
 	$(LAYOUT) tests/flow/flow_checks.tcl 2>&1 | tee $(LOGS)/flow_checks.log
 
+# Reset domains: every flop is cleared only by its own clock's synchronized reset, which
+# the sign-off crossing check does not judge. RESET_NETLIST picks the netlist.
+RESET_NETLIST ?= $(NETLIST)
+
+check-reset-domains: $(RESET_NETLIST)
+	python3 scripts/check_reset_domains.py $(RESET_NETLIST)
+
+# the same check on a copy with one core-side flop of path A cleared by path A's reset
+check-reset-domains-fails: $(NETLIST)
+	python3 tests/rdc/cross_reset.py --netlist $(NETLIST) --out $(SYNTH_DIR)/cross_reset.v
+	$(call expect_fault,python3 scripts/check_reset_domains.py $(SYNTH_DIR)/cross_reset.v,is reset from u_rx_a.u_rx_reset)
+
 # own checks of the finished layout
 SRAM_LEFS := $(foreach master,$(MACRO_MASTERS),--lef $(PLATFORM_VIEWS)/lef/$(master).lef)
 CLOCK_PERIODS := --period clk_core=11.428 --period clk_rx_a=6.4 --period clk_rx_b=6.4
@@ -157,6 +169,7 @@ power-sources: $(RESULTS)/final.def
 signoff: layout
 	status=0; \
 	$(MAKE) own-checks check-layout-fails || status=1; \
+	$(MAKE) check-reset-domains RESET_NETLIST=$(RESULTS)/final.v check-reset-domains-fails || status=1; \
 	$(MAKE) scan-shift scan-shift-fails xprop xprop-fails || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
 	exit $$status

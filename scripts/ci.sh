@@ -41,6 +41,8 @@ step equivalence make equivalence THREADS=8
 step early      make early
 step floorplan  make check-floorplan
 step floorplan_refuses_bad_input make check-floorplan-fails
+step reset_domains make check-reset-domains
+step reset_domains_refuses_bad_input make check-reset-domains-fails
 
 echo "== function: signoff run --only lock,design,bench,coverage,mutants"
 if wait "$function_pid"; then
