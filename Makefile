@@ -81,13 +81,90 @@ PLATFORM_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_LAYOUTS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MACRO_MASTERS := RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
 
-$(RESULTS)/final.gds: $(RESULTS)/final.def scripts/merge_gds.py
-	python3 scripts/merge_gds.py --def $< --top $(DESIGN) --map $(PLATFORM_VIEWS)/sg13g2.map \
+# $(call merge_gds,DEF,GDS)
+define merge_gds
+	python3 scripts/merge_gds.py --def $(1) --top $(DESIGN) --map $(PLATFORM_VIEWS)/sg13g2.map \
 	    --lef $(PLATFORM_VIEWS)/lef/sg13g2_tech.lef --lef $(PLATFORM_VIEWS)/lef/sg13g2_stdcell.lef \
 	    $(foreach master,$(MACRO_MASTERS),--lef $(PLATFORM_VIEWS)/lef/$(master).lef) \
 	    --gds $(KIT_LAYOUTS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	    $(foreach master,$(MACRO_MASTERS),--gds $(KIT_LAYOUTS)/sg13g2_sram/gds/$(master).gds) \
-	    --out $@ 2>&1 | tee $(LOGS)/gds.log
+	    --out $(2)
+endef
+
+$(RESULTS)/final.gds: $(RESULTS)/final.def scripts/merge_gds.py
+	$(call merge_gds,$<,$@) 2>&1 | tee $(LOGS)/gds.log
+
+# kit update ECO on the closed database
+# The update is made from the installed views at build time. The ECO's stages start from
+# the closed block's final database and write their own checkpoints under ECO_BUILD.
+ECO_BUILD ?= build/eco
+KIT_UPDATE := $(ECO_BUILD)/kit
+ECO_RESULTS := $(ECO_BUILD)/results
+ECO_REPORTS := $(ECO_BUILD)/reports
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_FLOW := flow/eco_common.tcl flow/eco_settings.tcl $(FLOW_COMMON)
+ECO_ENV = RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) KIT_UPDATE=$(KIT_UPDATE) \
+          ECO_START=$(RESULTS)/final.odb
+
+.PHONY: kit-update eco eco-cells eco-route eco-finish eco-changes eco-changes-fails
+
+kit-update: $(KIT_UPDATE)/setRC.tcl
+
+$(KIT_UPDATE)/setRC.tcl: scripts/kit_update.py
+	python3 scripts/kit_update.py --views $(PLATFORM_VIEWS) \
+	    --rules $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules --out $(KIT_UPDATE)
+
+eco-cells: $(ECO_RESULTS)/eco_cells.odb
+eco-route: $(ECO_RESULTS)/eco_route.odb
+eco-finish: $(ECO_RESULTS)/final.def
+eco: $(ECO_RESULTS)/final.gds $(ECO_REPORTS)/eco_changes.tsv
+
+$(ECO_RESULTS)/eco_cells.odb: $(RESULTS)/final.odb $(KIT_UPDATE)/setRC.tcl flow/eco_cells.tcl $(ECO_FLOW)
+$(ECO_RESULTS)/eco_route.odb: $(ECO_RESULTS)/eco_cells.odb flow/eco_route.tcl $(ECO_FLOW)
+$(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/eco_route.odb flow/eco_finish.tcl $(ECO_FLOW)
+
+$(ECO_RESULTS)/%.odb:
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	$(ECO_ENV) $(LAYOUT) flow/$*.tcl 2>&1 | tee $(ECO_LOGS)/$*.log
+
+$(ECO_RESULTS)/final.odb:
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	$(ECO_ENV) $(LAYOUT) flow/eco_finish.tcl 2>&1 | tee $(ECO_LOGS)/eco_finish.log
+
+$(ECO_RESULTS)/final.def: $(ECO_RESULTS)/final.odb flow/final_views.tcl
+	$(ECO_ENV) $(LAYOUT) flow/final_views.tcl 2>&1 | tee $(ECO_LOGS)/final_views.log
+
+$(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.def scripts/merge_gds.py
+	$(call merge_gds,$<,$@) 2>&1 | tee $(ECO_LOGS)/gds.log
+
+# every changed instance with its old and new cell; fails on a banned cell left
+ECO_CHANGES = python3 scripts/eco_changes.py --banned $(KIT_UPDATE)/banned_cells.txt
+
+$(ECO_REPORTS)/eco_changes.tsv: $(ECO_RESULTS)/final.odb scripts/eco_changes.py
+	$(ECO_CHANGES) --start $(ECO_REPORTS)/eco_start_cells.tsv --final $(ECO_REPORTS)/eco_final_cells.tsv --out $@
+
+eco-changes: $(ECO_REPORTS)/eco_changes.tsv
+
+# the same on a small list with one banned cell left and an SRAM moved
+eco-changes-fails: $(KIT_UPDATE)/setRC.tcl
+	$(call expect_fault,$(ECO_CHANGES) --start tests/cases/eco_start_cells.tsv --final tests/cases/eco_final_banned.tsv,u_b is a banned sg13g2_o21ai_1)
+	$(call expect_fault,$(ECO_CHANGES) --start tests/cases/eco_start_cells.tsv --final tests/cases/eco_final_banned.tsv,SRAM u_ram is moved)
+
+# own checks of the ECO database, as for the closed block
+$(ECO_REPORTS)/clock_arrivals_%.tsv: $(ECO_RESULTS)/final.odb scripts/clock_arrivals.tcl
+	$(ECO_ENV) CORNER=$* ARRIVALS=$@ $(LAYOUT) scripts/clock_arrivals.tcl > $(ECO_LOGS)/clock_arrivals_$*.log 2>&1
+
+.PHONY: eco-own-checks
+eco-own-checks: $(ECO_REPORTS)/clock_arrivals_slow.tsv $(ECO_REPORTS)/clock_arrivals_typ.tsv \
+                $(ECO_REPORTS)/clock_arrivals_fast.tsv $(ECO_RESULTS)/final.gds
+	status=0; \
+	$(CHECK_CLOCKS) $(ECO_REPORTS)/clock_arrivals_slow.tsv $(ECO_REPORTS)/clock_arrivals_typ.tsv \
+	    $(ECO_REPORTS)/clock_arrivals_fast.tsv | tee $(ECO_REPORTS)/clocks.txt || status=1; \
+	$(CHECK_HOLD) --def $(ECO_RESULTS)/final.def || status=1; \
+	$(CHECK_LAYERS) $(ECO_RESULTS)/final.gds || status=1; \
+	python3 scripts/check_reset_domains.py $(ECO_RESULTS)/final.v || status=1; \
+	$(ECO_CHANGES) --start $(ECO_REPORTS)/eco_start_cells.tsv --final $(ECO_REPORTS)/eco_final_cells.tsv || status=1; \
+	exit $$status
 
 # sign-off's constraint and tap checks on the placed layout
 early: $(RESULTS)/detail_place.odb
@@ -163,7 +240,7 @@ check-layout-fails:
 # for each net, cross the block's TopMetal1 straps. Written into the [power] table.
 TM2_PITCH ?= 150
 power-sources: $(RESULTS)/final.def
-	python3 scripts/power_sources.py --def $< --config signoff/$(DESIGN).toml --pitch $(TM2_PITCH)
+	python3 scripts/power_sources.py --def $< --config signoff/$(DESIGN).common.toml --pitch $(TM2_PITCH)
 
 # sign-off of the finished layout, built from the sources, with the own checks
 signoff: layout

@@ -4,13 +4,18 @@
 source flow/common.tcl
 set corner $::env(CORNER)
 
+# The kit update ECO's layout is timed with the updated views.
+set layer_rc_file $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
+if {[info exists ::env(KIT_UPDATE)]} { source flow/eco_settings.tcl }
+
 set ::clock_tree_built 1
 read_libraries [list $corner]
 read_db $results_dir/final.odb
-source $platform_dir/setRC.tcl
+source $layer_rc_file
 set modes {func constraints/func.sdc}
 read_modes
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rcx_rules
 
 # The SRAMs' read data registers sit in the same wrapper as the macro.
 proc sink_kind {inst} {
