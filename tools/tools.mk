@@ -32,7 +32,7 @@ define equivalence
 	cd $(EQ_ROOT)/$(1) && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.out
 endef
 
-.PHONY: equivalence equivalence-synth equivalence-place
+.PHONY: equivalence equivalence-synth equivalence-place equivalence-eco
 
 equivalence: equivalence-synth equivalence-place
 
@@ -43,6 +43,10 @@ equivalence-synth: $(NETLIST)
 # the placed netlist, with scan flops and repair
 equivalence-place: $(RESULTS)/detail_place.odb
 	$(call equivalence,place,$(RESULTS)/detail_place.v)
+
+# the ECO's reference: the synthesized netlist with the kit update's replacements
+equivalence-eco: $(ECO_BUILD)/synth/synth.v
+	$(call equivalence,eco,$(ECO_BUILD)/synth/synth.v)
 
 # four-state reset check (Poppy), from X, with the kit's cell and SRAM models
 # The SRAM models need FUNCTIONAL: without their timing checks, the delayed copies of
