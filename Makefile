@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 DESIGN := waitara_sps
 BUILD ?= build/flow
+ECO_BUILD ?= build/eco
 THREADS ?= 8
 
 # RTL files come from design.json once it lists them
@@ -97,7 +98,6 @@ $(RESULTS)/final.gds: $(RESULTS)/final.def scripts/merge_gds.py
 # kit update ECO on the closed database
 # The update is made from the installed views at build time. The ECO's stages start from
 # the closed block's final database and write their own checkpoints under ECO_BUILD.
-ECO_BUILD ?= build/eco
 KIT_UPDATE := $(ECO_BUILD)/kit
 ECO_RESULTS := $(ECO_BUILD)/results
 ECO_REPORTS := $(ECO_BUILD)/reports
@@ -114,10 +114,17 @@ $(KIT_UPDATE)/setRC.tcl: scripts/kit_update.py
 	python3 scripts/kit_update.py --views $(PLATFORM_VIEWS) \
 	    --rules $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules --out $(KIT_UPDATE)
 
+# The ECO's reference for equivalence: the synthesized netlist with the same replacements
+ECO_NETLIST := $(ECO_BUILD)/synth/synth.v
+
+$(ECO_NETLIST): $(NETLIST) scripts/eco_netlist.py flow/eco_settings.tcl
+	@mkdir -p $(dir $@)
+	python3 scripts/eco_netlist.py --settings flow/eco_settings.tcl --netlist $(NETLIST) --out $@
+
 eco-cells: $(ECO_RESULTS)/eco_cells.odb
 eco-route: $(ECO_RESULTS)/eco_route.odb
 eco-finish: $(ECO_RESULTS)/final.def
-eco: $(ECO_RESULTS)/final.gds $(ECO_REPORTS)/eco_changes.tsv
+eco: $(ECO_RESULTS)/final.gds $(ECO_REPORTS)/eco_changes.tsv $(ECO_NETLIST)
 
 $(ECO_RESULTS)/eco_cells.odb: $(RESULTS)/final.odb $(KIT_UPDATE)/setRC.tcl flow/eco_cells.tcl $(ECO_FLOW)
 $(ECO_RESULTS)/eco_route.odb: $(ECO_RESULTS)/eco_cells.odb flow/eco_route.tcl $(ECO_FLOW)
@@ -165,6 +172,43 @@ eco-own-checks: $(ECO_REPORTS)/clock_arrivals_slow.tsv $(ECO_REPORTS)/clock_arri
 	python3 scripts/check_reset_domains.py $(ECO_RESULTS)/final.v || status=1; \
 	$(ECO_CHANGES) --start $(ECO_REPORTS)/eco_start_cells.tsv --final $(ECO_REPORTS)/eco_final_cells.tsv || status=1; \
 	exit $$status
+
+# hand-off views of the closed block and of the ECO: GDS, LEF abstract, Liberty models at
+# each corner, netlist, SPEF and the constraints, each corner in a session of its own
+HANDOFF ?= build/handoff
+CORNER_NAMES := slow typ fast
+
+# $(call handoff_views,RESULTS,OUT,ENV)
+define handoff_views
+	@mkdir -p $(2)
+	for corner in $(CORNER_NAMES); do \
+	    $(3) RESULTS_DIR=$(1) CORNER=$$corner VIEWS_DIR=$(2) $(LAYOUT) flow/handoff.tcl > $(2)/views_$$corner.log 2>&1 \
+	        || { tail -20 $(2)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(1)/final.gds $(2)/$(DESIGN).gds
+	cp constraints/*.sdc $(2)/
+endef
+
+.PHONY: handoff handoff-closed handoff-eco handoff-reports
+handoff: handoff-closed handoff-eco handoff-reports
+
+# timing and IR reports of the last whole sign-off run of each database
+SIGNOFF_OUT ?= build/signoff
+handoff-reports:
+	for pair in closed:$(DESIGN) eco:$(DESIGN)_eco; do \
+	    run=$(SIGNOFF_OUT)/$${pair#*:}; out=$(HANDOFF)/$${pair%%:*}/reports; \
+	    test -f $$run/report.json || { echo "no sign-off run in $$run"; exit 1; }; \
+	    mkdir -p $$out/timing $$out/ir; \
+	    cp $$run/report.json $$out/; \
+	    (cd $$run/timing && find . -name '*.rpt' -exec cp --parents {} $(CURDIR)/$$out/timing/ \;); \
+	    cp $$run/ir/*.log $$run/ir/*.csv $$out/ir/; \
+	done
+
+handoff-closed: $(RESULTS)/final.gds
+	$(call handoff_views,$(RESULTS),$(HANDOFF)/closed,)
+
+handoff-eco: $(ECO_RESULTS)/final.gds
+	$(call handoff_views,$(ECO_RESULTS),$(HANDOFF)/eco,$(ECO_ENV))
 
 # sign-off's constraint and tap checks on the placed layout
 early: $(RESULTS)/detail_place.odb
@@ -242,13 +286,18 @@ TM2_PITCH ?= 150
 power-sources: $(RESULTS)/final.def
 	python3 scripts/power_sources.py --def $< --config signoff/$(DESIGN).common.toml --pitch $(TM2_PITCH)
 
-# sign-off of the finished layout, built from the sources, with the own checks
+# sign-off of the finished layout, built from the sources, with the own checks,
+# then the kit update ECO on that layout, its own checks and its sign-off, and the hand-off
 signoff: layout
 	status=0; \
 	$(MAKE) own-checks check-layout-fails || status=1; \
 	$(MAKE) check-reset-domains RESET_NETLIST=$(RESULTS)/final.v check-reset-domains-fails || status=1; \
 	$(MAKE) scan-shift scan-shift-fails xprop xprop-fails || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
+	$(MAKE) eco equivalence-eco eco-changes-fails eco-own-checks || status=1; \
+	$(MAKE) scan-shift xprop-netlist NETLIST=$(ECO_RESULTS)/final.v SIM_WORK=build/sim-eco || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # pictures: floorplan and placement of the build, the placement density of the finished block

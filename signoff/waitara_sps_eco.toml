@@ -4,10 +4,10 @@ design = "design.json"
 # as for the closed block: the kit's extra DRC rules run flat on one thread
 patience = 8
 
-# The ECO changes cells and wiring only, so equivalence still compares with the closed
-# block's synthesized netlist.
+# Equivalence compares with the closed block's synthesized netlist after the same cell
+# replacements (make eco writes it), since the original holds banned cells.
 [files]
-synth = "build/flow/synth/synth.v"
+synth = "build/eco/synth/synth.v"
 def = "build/eco/results/final.def"
 gds = "build/eco/results/final.gds"
 
