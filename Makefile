@@ -210,6 +210,12 @@ handoff-closed: $(RESULTS)/final.gds
 handoff-eco: $(ECO_RESULTS)/final.gds
 	$(call handoff_views,$(ECO_RESULTS),$(HANDOFF)/eco,$(ECO_ENV))
 
+# design review cases: each covering bench run must fail on the plan's old behaviour,
+# put back into a copy of the RTL by a patch (about 20 minutes, outside CI)
+.PHONY: review-cases
+review-cases:
+	bash tests/review/review_cases.sh
+
 # sign-off's constraint and tap checks on the placed layout
 early: $(RESULTS)/detail_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/detail_place.def

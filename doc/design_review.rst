@@ -122,7 +122,9 @@ the README.
      - Neither reset clears the other domain's flops. The core side sees the receive
        side's write enable drop through a synchronizer, stops reading, clears its
        pointer synchronously and ends the open frame with a bad ``eop``.
-     - bench ``resets_rx`` (reset edge swept across a frame's crossing)
+     - bench ``resets_rx`` (reset edge swept across a frame's crossing); ``make
+       check-reset-domains`` on the synthesized and routed netlists, since zero-delay
+       simulation cannot show an asynchronous clear racing a clock edge
    * - DR-15
      - After a processor reboot (numbers from 1) or a core reset alone (processor at
        40,000) every command compares as old, no reply is sent and management locks up.

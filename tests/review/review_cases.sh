@@ -1,0 +1,157 @@
+#!/usr/bin/env bash
+# Each design review case: a patch in tests/cases/review puts the plan's old behaviour back into a copy
+# of the RTL, and the bench run that covers the case must fail on it. Run from the repository root.
+set -euo pipefail
+
+patches=tests/cases/review
+work=build/review_cases
+threads=4
+build_seconds=3600
+run_seconds=900
+
+# case, patch, covering run
+cases=(
+  "DR-10 review_case_1.patch lone_copy"
+  "DR-10/path-B review_case_1b.patch lone_copy"
+  "DR-11 review_case_2.patch resets_core"
+  "DR-12 review_case_3.patch errors"
+  "DR-13 review_case_4.patch backpressure"
+  "DR-15 review_case_5.patch mgmt_skew"
+  "DR-15/timeout review_case_5b.patch mgmt_skew"
+  "DR-15/reset-to-0 review_case_5c.patch mgmt_skew"
+  "DR-15/kept-at-reset review_case_5d.patch mgmt_skew"
+)
+control_runs=(lone_copy resets_core errors backpressure mgmt_skew)
+
+[ -f design.json ] || { echo "run from the repository root"; exit 2; }
+[ -n "${PDK_ROOT:-}" ] || { echo "PDK_ROOT is not set"; exit 2; }
+mkdir -p "$work"
+started=$(date +%s)
+
+# sources from design.json
+read_design() {
+  python3 - "$@" <<'END'
+import json, sys
+value = json.load(open("design.json"))
+for key in sys.argv[1:]:
+    value = value[key]
+print("\n".join(value) if isinstance(value, list) else value)
+END
+}
+mapfile -t rtl_files < <(read_design files)
+mapfile -t bench_files < <(read_design bench files)
+mapfile -t bench_includes < <(read_design bench inc)
+mapfile -t macros < <(read_design macros)
+bench_top=$(read_design bench top)
+
+# kit cell and SRAM models
+# The Liberty reader leaves out the clock gate cells, so their models come from the
+# scan test. The SRAM models need FUNCTIONAL, set on the command line below.
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+models=("$work/cells/cells.v" tests/scan/clock_gate_cells.v
+        "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
+for macro in "${macros[@]}"; do
+  models+=("$kit/sg13g2_sram/verilog/$macro.v")
+done
+mkdir -p "$work/cells"
+yosys -q -l "$work/cells/cells.log" -p \
+  "read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $work/cells/cells.v"
+for model in "${models[@]}"; do
+  [ -f "$model" ] || { echo "missing model $model"; exit 2; }
+done
+
+# copy of rtl/ with a patch applied, then the bench built on it
+build() {
+  local name=$1 patch=$2
+  local dir=$work/$name
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  cp -r rtl "$dir/rtl"
+  if [ -n "$patch" ]; then
+    patch -s -p1 -d "$dir" < "$patches/$patch" > "$dir/patch.log" 2>&1 || return 1
+  fi
+
+  local sources=("${models[@]}") includes=() file folder
+  for file in "${rtl_files[@]}"; do sources+=("$dir/$file"); done
+  sources+=("${bench_files[@]}")
+  for folder in "${bench_includes[@]}"; do includes+=("-I$folder"); done
+
+  timeout "$build_seconds" verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+      -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+      --Mdir "$dir/obj" --cc --main --exe --prefix Vbench --top-module "$bench_top" -o bench \
+      --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+      "${includes[@]}" -Imodel "-I$dir/rtl" -I. "${sources[@]}" > "$dir/verilator.log" 2>&1 || return 1
+  timeout "$build_seconds" make -s -C "$dir/obj" -f Vbench.mk -j "$threads" \
+      OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= > "$dir/make.log" 2>&1 || return 1
+  [ -x "$dir/obj/bench" ]
+}
+
+# one run, seed 1; the verdict goes to NAME/RUN.result
+run() {
+  local name=$1 test=$2
+  local log=$work/$name/$test.log status=0
+  timeout "$run_seconds" "$work/$name/obj/bench" +verilator+seed+1 "+test=$test" +seed=1 \
+      +period_ns=11.428 > "$log" 2>&1 || status=$?
+  if [ "$status" -eq 124 ]; then
+    echo "timeout" > "$work/$name/$test.result"
+  elif [ "$status" -ne 0 ]; then
+    echo "crash (exit $status)" > "$work/$name/$test.result"
+  elif grep -q '^BENCH FAIL' "$log"; then
+    echo "FAIL" > "$work/$name/$test.result"
+  elif grep -q '^BENCH PASS$' "$log"; then
+    echo "PASS" > "$work/$name/$test.result"
+  else
+    echo "no verdict" > "$work/$name/$test.result"
+  fi
+}
+
+# builds, one at a time
+declare -A built
+if build control ""; then built[control]=1; else echo "control: build failed, see $work/control"; fi
+for entry in "${cases[@]}"; do
+  read -r name patch test <<< "$entry"
+  folder=${patch%.patch}
+  if build "$folder" "$patch"; then built[$folder]=1; else echo "$name: build failed, see $work/$folder"; fi
+done
+
+# runs, at most $threads at a time
+jobs_running=0
+start_run() {
+  run "$@" &
+  jobs_running=$((jobs_running + 1))
+  if [ "$jobs_running" -ge "$threads" ]; then
+    wait -n || true
+    jobs_running=$((jobs_running - 1))
+  fi
+}
+if [ -n "${built[control]:-}" ]; then
+  for test in "${control_runs[@]}"; do start_run control "$test"; done
+fi
+for entry in "${cases[@]}"; do
+  read -r name patch test <<< "$entry"
+  folder=${patch%.patch}
+  if [ -n "${built[$folder]:-}" ]; then start_run "$folder" "$test"; fi
+done
+wait
+
+# results
+missed=0
+report() {
+  local name=$1 folder=$2 test=$3 expected=$4 got
+  if [ -z "${built[$folder]:-}" ]; then
+    got="build failed"
+  else
+    got=$(cat "$work/$folder/$test.result" 2>/dev/null || echo "no result")
+  fi
+  local mark=ok
+  if [ "$got" != "$expected" ]; then mark=MISSED; missed=$((missed + 1)); fi
+  printf '%-24s %-14s expected %-5s got %-16s %s\n' "$name" "$test" "$expected" "$got" "$mark"
+}
+for test in "${control_runs[@]}"; do report control control "$test" PASS; done
+for entry in "${cases[@]}"; do
+  read -r name patch test <<< "$entry"
+  report "$name" "${patch%.patch}" "$test" FAIL
+done
+
+echo "$missed not as expected, $(( $(date +%s) - started )) s"
+[ "$missed" -eq 0 ]
