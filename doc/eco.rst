@@ -1,0 +1,152 @@
+Kit update ECO
+==============
+
+After closure the foundry's late release changed the kit in two ways. It bans seven
+standard cells (``sg13g2_mux4_1``, the weakest AND-OR-invert and OR-AND-invert cells
+``sg13g2_a21oi_1``, ``sg13g2_a221oi_1``, ``sg13g2_a22oi_1`` and ``sg13g2_o21ai_1``, and
+the two shortest delay cells ``sg13g2_dlygate4sd1_1`` and ``sg13g2_dlygate4sd2_1``), and
+it raises the capacitance of Metal2 to Metal5 by 8%. We take the update as an ECO on the
+closed database. Outline, pins, SRAM placement and the power grid stay exactly as they
+were, and only standard cells and their signal wiring change.
+
+The update at build time
+------------------------
+
+``make kit-update`` writes the updated views into ``build/eco/kit`` from the installed
+ones. Nothing of the kit is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Made from
+   * - Cell Liberty, slow, typical and fast
+     - the flow's copies of the kit's Liberty that the closed block was signed off with,
+       less the seven banned cells
+   * - ``rcx/IHP_rcx_patterns.rules``
+     - the kit's OpenRCX rules, with the coupling and fringe columns of every table whose
+       wire lies on Metal2, Metal3, Metal4 or Metal5 multiplied by 1.08. Resistance,
+       Metal1 wires (their capacitance to Metal2 above included) and the top metals are
+       unchanged. The file keeps the kit's name, because sign-off applies the kit's
+       1.12 and 0.88 RC spread only to rules of that name.
+   * - ``setRC.tcl``
+     - the flow's layer RC, with the capacitance of Metal2 to Metal5 and of the averaged
+       signal and clock wires times 1.08, for estimates during repair
+
+The SRAMs' views are not touched by the update.
+
+Replacing the banned cells
+--------------------------
+
+Three of the banned cells have no other drive strength in the library, so each instance
+becomes two cells. The output cell keeps the instance's name and its output net, and the
+first stage is new (``NAME_kit`` on net ``NAME_kit_net``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Banned cell
+     - Function
+     - Replacement
+   * - ``sg13g2_a22oi_1``
+     - !(A1 A2 + B1 B2)
+     - ``sg13g2_and2_1`` on B1, B2 into B1 of ``sg13g2_a21oi_2``
+   * - ``sg13g2_a221oi_1``
+     - !(A1 A2 + B1 B2 + C1)
+     - ``sg13g2_a21o_1`` on B1, B2, C1 into B1 of ``sg13g2_a21oi_2``
+   * - ``sg13g2_o21ai_1``
+     - !((A1 + A2) B1)
+     - ``sg13g2_or2_1`` on A1, A2 into A of ``sg13g2_nand2_1``
+   * - ``sg13g2_a21oi_1``
+     - !(A1 A2 + B1)
+     - ``sg13g2_a21oi_2``
+   * - ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``
+     - delay
+     - ``sg13g2_dlygate4sd3_1``
+
+The closed layout holds no ``sg13g2_mux4_1``. The ECO stops if it meets a banned cell for
+which it has no rule. The rules are kept once, in ``flow/eco_settings.tcl``, and
+``scripts/eco_netlist.py`` applies the same rules to the synthesized netlist to give the
+ECO's reference for equivalence. That reference is proved equal to the RTL by ``make
+equivalence-eco``.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Stage
+     - What it does
+   * - ``eco_cells``
+     - reads the closed ``final.odb`` with the updated Liberty and layer RC, removes the
+       fill, replaces the banned cells, legalizes only the changed cells with every
+       other cell locked, repairs slew, capacitance, setup and hold on routed wires with
+       the banned cells out of reach, and repairs antennas. Every net whose pins changed
+       loses its detailed wiring.
+   * - ``eco_route``
+     - detailed route of those nets. The router's violations are judged as in the closed
+       block, where the 156 ports that abut the notch read as shorts to the notch.
+   * - ``eco_finish``
+     - fill, supply connections, antenna check, and a check that no banned instance is
+       left
+   * - ``eco-changes``
+     - ``build/eco/reports/eco_changes.tsv``: every changed instance with its old and new
+       cell (added, replaced, resized or moved; fill cells are left out). It fails on a
+       banned cell and on an SRAM that moved.
+
+Each stage writes its own checkpoint under ``build/eco/results``, so a change to one stage
+reruns only that stage and those after it. The whole ECO takes about four minutes on
+eight threads.
+
+Sign-off
+--------
+
+``signoff/waitara_sps_eco.toml`` signs the ECO off with the same locked limits as the
+closed block. It gives each locked corner the updated Liberty and extraction rules, and
+its ``[frozen]`` table holds pins, pin order, outline, the clock trees and the TopMetal1
+grid to the closed block's final DEF. ``make eco-own-checks`` runs the project's own
+checks on the ECO database: clock insertion and skew at each corner, hold buffers, no
+TopMetal2, reset domains, and the list of changes.
+
+Results
+-------
+
+Figures from the first ECO of the closed layout (flow b8a4385, ECO of commit 845b86a),
+read from the flow's reports and from the sign-off run named:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Closed
+     - ECO
+     - Source
+   * - Banned instances
+     - 17,818
+     - 0
+     - eco-changes
+   * - Standard-cell area (um2)
+     - 2,040,348
+     - 2,237,359
+     - report_design_area of the routed stages, less the SRAMs
+   * - Instances changed (added, replaced, resized, moved)
+     -
+     - 33,947
+     - eco-changes
+   * - Setup slack, slow corner (ns)
+     - +0.780
+     - +0.533
+     - sign-off ``--only slack``
+   * - Hold slack (ns)
+     - +0.043
+     - +0.050
+     - sign-off ``--only slack``
+   * - Hold buffers, share of cell area
+     - 2.35%
+     - 2.33%
+     - eco-own-checks
