@@ -57,7 +57,7 @@ grid. The chip is expected to run horizontal TopMetal2 straps across the block, 
 VSS alternating, each net every 150 um, and to join them to every TopMetal1 strap of the
 same net that they cross. The block's static IR drop is analysed with its supply fed at
 exactly those crossings (the feed points are in the ``[power]`` table of
-``signoff/waitara_sps.toml``, written by ``scripts/power_sources.py``). The drop in the
+``signoff/waitara_sps.common.toml``, written by ``scripts/power_sources.py``). The drop in the
 chip's own TopMetal2 grid and bumps comes on top, so the chip must keep its share of the
 3% per-rail budget to what the block's sign-off leaves.
 
@@ -66,3 +66,36 @@ Timing views
 
 Each corner's Liberty view is written in a session of its own, from constraints without
 the driving cells, so that the fast view carries the fast corner's clock-to-output.
+The models leave out path exceptions given with ``-through`` or ``-to`` (the crossing and
+reset bounds), so they can be tighter than the block, never looser.
+
+Views handed over
+-----------------
+
+``make handoff`` writes two sets, ``build/handoff/closed`` for the block as closed and
+``build/handoff/eco`` for the block after the kit update (doc/eco.rst). A chip built
+with the updated kit must take the ECO set, whose Liberty models were timed with the
+updated cell Liberty and extraction rules. Both sets have the same outline, pins, SRAM
+places and grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``waitara_sps.gds``
+     - the block's layout, with the kit's cells and SRAMs
+   * - ``waitara_sps.lef``
+     - abstract: outline, pins, and every routing layer in use blocked over the die
+   * - ``waitara_sps_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models at the three corners
+   * - ``waitara_sps.v``
+     - the routed netlist, without fill
+   * - ``waitara_sps.spef``
+     - parasitics extracted from the routed layout at nominal RC
+   * - ``*.sdc``
+     - the constraints of both modes, as committed
+   * - ``reports/``
+     - the sign-off report, timing reports of every mode and corner, and the IR-drop
+       results of the last whole sign-off run
+

@@ -100,3 +100,13 @@ later runs are held within 2% of them.
      - 0 router violations; DRC 0 markers in the parts that finished, two parts timed out
      - 6.30 (cells and SRAMs at the floorplan)
      - signoff_third.rst
+   * - kit update ECO on the closed layout, sign-off without DRC
+     - ECO 845b86a and c6938a9 on flow b8a4385
+     - ECO sign-off, --only runs
+     - +0.533
+     - 0.00
+     - +0.050
+     - 1 gcell edge over the derated capacity, free tracks
+     - 0 router violations; DRC running
+     - 6.70 (cells and SRAMs after routing)
+     - eco_first.rst

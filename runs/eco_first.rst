@@ -23,7 +23,9 @@ resized 37 cells.
    PASS: no banned instance, and every SRAM where it was
 
 Only changed cells were legalized, with the rest locked: the pairs moved 0.7 um on
-average and 33.8 um at most. The router's first passes rewired 32,326 nets and finished
+average and 33.8 um at most. Global routing left 2 gcell edges over the derated
+capacity after the replacement and 1 after repair, each with free tracks, and antenna
+repair put 74 jumpers on 71 of the new nets. The router rewired 32,326 nets and finished
 with no violation other than the 156 notch-edge port markers that the closed route also
 has. The ECO's three stages took about four minutes on eight threads.
 
