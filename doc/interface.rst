@@ -270,8 +270,8 @@ and the management reply. For that flow these rules apply, in order:
 3. Once a head holding the expected number is due, both heads that hold it, due or not,
    are taken: the good one is played (A when both are good) and the other dropped and
    counted as a duplicate; the expected number then advances by one. If the only head
-   holding the expected number is bad, it is dropped and the expected number stays, so
-   a good copy arriving later on the other path still plays. If both hold it and both are
+   holding the expected number is bad, it is dropped without a count and the expected
+   number stays, so a good copy arriving later on the other path still plays. If both hold it and both are
    bad, both are dropped without a count and the expected number stays too, because a garbled header can
    carry the number of a packet whose good copy is still on its way. A bad head never
    moves the expected number.
@@ -299,7 +299,11 @@ Each path stores frame data in a ring of 2,048 words of 32 bytes shared by all f
 arrival order, every frame starting on a word boundary, and one descriptor per frame in
 the flow's region of its descriptor memory. A frame that finds the ring full, or its
 flow's region full, is discarded whole and counted as an overflow of that path. Ring space
-is freed behind the oldest frame still stored or still being read.
+is freed behind the oldest frame still stored or still being read. One word of the ring
+always stays empty, so at most 2,047 words hold frames. The free limit is moved by a scan
+of the flows' heads that takes ``FLOWS`` + 2 core cycles a round and waits while a head
+is being fetched, so words become free again some cycles after the frame that held them
+has been read.
 
 Management
 ----------
@@ -479,7 +483,8 @@ read.
      - sequence numbers skipped by merge rule 5
    * - 2
      - ``duplicates``
-     - copies dropped by merge rules 2 and 3, and far heads dropped by rule 1
+     - copies dropped by merge rule 2, twins dropped beside a played copy by rule 3, and
+       far heads dropped by rule 1
    * - 3
      - ``bad_a``
      - copies stored on path A with a bad verdict
