@@ -25,6 +25,16 @@ package sps_model_pkg;
   localparam int CROSS_WINDOW  = 48;
   // A dropped copy is counted free of storage this long after its decision.
   localparam int FREE_SLACK    = 256;
+  // A played copy keeps its ring space while it is read. The block may hold this many of
+  // its bytes between the ring and the port, so its space is surely held until no more
+  // than this is left to leave.
+  localparam int READ_MARGIN   = 512;
+  // The block writes a frame's words as they arrive and its reclaim limit may follow a
+  // release this many cycles late.
+  localparam int RECLAIM_LAG   = 64;
+  // The interface does not say whether the last words of a ring can be taken, so a frame
+  // that would leave fewer than this many free may be discarded.
+  localparam int RING_GUARD    = 4;
   // Cycles the block may take for each decision on one flow when several are due at
   // once: the head's refill from the descriptor memory and a turn of the round robin.
   localparam int DECISION_CYCLES = 16;
@@ -248,6 +258,8 @@ package sps_model_pkg;
     int          ring_lo_used [2];
     int          ring_hi_used [2];
     int          ring_peak [2];
+    longint      hi_hist_t [2][$];
+    int          hi_hist_v [2][$];
     int          region_hi [FLOWS][2];
     copy_t       pending_free [$];
     recent_t     recent [2][$];
@@ -298,6 +310,8 @@ package sps_model_pkg;
         ring_words[p] = 0;
         ring_lo_used[p] = 0;
         ring_hi_used[p] = 0;
+        hi_hist_t[p].delete();
+        hi_hist_v[p].delete();
         recent[p].delete();
         rx_reset_t[p] = -(longint'(1) << 40);
       end
@@ -339,6 +353,7 @@ package sps_model_pkg;
         gc[p ? G_ERR_B : G_ERR_A].add_maybe();
       end
       recent[p].delete();
+      recount(p);
     endfunction
 
     // A receive reset caught a frame whose first words reached the core long before:
@@ -484,7 +499,8 @@ package sps_model_pkg;
       // storage
       words = (n + 31) / 32;
       lo_full = ring_lo_used[p] + words > RING_WORDS || fifo[2*flow+p].size() >= tbl[flow].size;
-      hi_full = ring_hi_used[p] + words > RING_WORDS || region_hi[flow][p] >= tbl[flow].size;
+      hi_full = hi_since(p, t - 4 * words - RECLAIM_LAG) + words > RING_WORDS - RING_GUARD ||
+                region_hi[flow][p] >= tbl[flow].size;
       if (lo_full) begin
         fc[flow][p ? C_OVF_B : C_OVF_A].add(t);
         return CL_OVERFLOW;
@@ -504,9 +520,10 @@ package sps_model_pkg;
       region_hi[flow][p]++;
       ring[p].push_back(c);
       ring_words[p] += words;
-      ring_lo_used[p] += words;
       ring_hi_used[p] += words;
+      if (!hi_full) ring_lo_used[p] += words;
       if (ring_hi_used[p] > ring_peak[p]) ring_peak[p] = ring_hi_used[p];
+      note_hi(p);
       if (hi_full) fc[flow][p ? C_OVF_B : C_OVF_A].add_maybe();
       if (!good) begin
         if (hi_full) fc[flow][p ? C_BAD_B : C_BAD_A].add_maybe();
@@ -534,12 +551,15 @@ package sps_model_pkg;
       recount(p);
     endfunction
 
-    // Ring space is freed behind the oldest frame still held
+    // Ring space is freed behind the oldest frame still held. A frame that may have been
+    // discarded counts toward the high bound only.
     function void recount(int p);
-      int lo = ring_words[p], hi = ring_words[p];
+      int lo = 0, hi = ring_words[p];
+      bit held = 0;
       for (int i = 0; i < ring[p].size(); i++) begin
-        if (!ring[p][i].freed_lo) break;
-        lo -= ring[p][i].words;
+        if (ring[p][i].maybe) continue;
+        if (!ring[p][i].freed_lo) held = 1;
+        if (held) lo += ring[p][i].words;
       end
       for (int i = 0; i < ring[p].size(); i++) begin
         if (!ring[p][i].freed_hi) break;
@@ -547,6 +567,28 @@ package sps_model_pkg;
       end
       ring_lo_used[p] = lo;
       ring_hi_used[p] = hi;
+      note_hi(p);
+    endfunction
+
+    function void note_hi(int p);
+      hi_hist_t[p].push_back(now_t);
+      hi_hist_v[p].push_back(ring_hi_used[p]);
+      while (hi_hist_t[p].size() > 1 && hi_hist_t[p][1] < now_t - 1024) begin
+        void'(hi_hist_t[p].pop_front());
+        void'(hi_hist_v[p].pop_front());
+      end
+    endfunction
+
+    // The highest high bound of ring use from cycle t on. A frame is surely stored only
+    // when the ring had room for it from its first word on (4 receive cycles a word, each
+    // shorter than a core cycle).
+    function int hi_since(int p, longint t);
+      int m = ring_hi_used[p];
+      for (int i = hi_hist_t[p].size() - 1; i >= 0; i--) begin
+        if (hi_hist_v[p][i] > m) m = hi_hist_v[p][i];
+        if (hi_hist_t[p][i] <= t) break;
+      end
+      return m;
     endfunction
 
     function void ring_pop(int p);
@@ -771,7 +813,18 @@ package sps_model_pkg;
       // both copies are released when the packet is seen leaving
       unpend(c);
       if (twin != null) unpend(twin);
+      if (c.data.size() > READ_MARGIN) begin
+        c.freed_lo = 0;
+        recount(c.path);
+      end
       out_q.push_back(pk);
+    endfunction
+
+    // The bench saw a played packet come within READ_MARGIN bytes of its end
+    function void read_ending(played_t pk);
+      if (pk.copy.freed_lo) return;
+      pk.copy.freed_lo = 1;
+      recount(pk.copy.path);
     endfunction
 
     function void unpend(copy_t c);
@@ -785,6 +838,7 @@ package sps_model_pkg;
     // The bench saw the packet leave (or gave it up as optional)
     function void played_done(played_t pk, bit seen, longint t);
       if (seen) obs_played[pk.flow].add(t);
+      read_ending(pk);
       free_hi(pk.copy);
       if (pk.twin != null) free_hi(pk.twin);
     endfunction

@@ -21,6 +21,13 @@
     wait_until(t_ns);
   endtask
 
+  // frames of every flow that the model counts as discarded for space on one path
+  function automatic int unsigned overflows(int p);
+    int unsigned n = 0;
+    for (int f = 0; f < FLOWS; f++) n += model.fc[f][p ? C_OVF_B : C_OVF_A].lo;
+    return n;
+  endfunction
+
   // Sustained load: both paths at 10 Gb/s with 64-byte frames on every flow, path B 40 us
   // behind path A, path A failing mid-flow, short out_ready lows and a 2 us pause
   task automatic run_workload();
@@ -61,11 +68,11 @@
   // A lone copy is timed on the early path's base: single drops on the early path, then
   // path A fails for good (the early path of the lower half of the flows, the late one of
   // the rest). The last flow holds the jitter case: delay 3,600, offset 3,000, packet N
-  // bad on A and good on B 20 cycles later than the offset.
+  // bad on A and good on B 20 cycles later than the offset, and later N bad on both.
   task automatic run_lone_copy();
     bytes_t rd [FLOWS], gr;
     real t0, t_end, tj;
-    int nj;
+    int nj, sent_last;
     int last = FLOWS - 1;
     power_on(48);
     for (int f = 0; f < FLOWS; f++) begin
@@ -82,18 +89,24 @@
     t_end = stream(t0, 1300, ALL >> 1, 60, 60, 0.9);
     fault_mode = 0;
 
-    // the last flow at a low rate, with the bad copy and its successor back to back on A
+    // The last flow at a low rate. B's copy of N comes 20 cycles late and ahead of N+1, so
+    // it waits at B's head, not yet due, when A's bad N falls due. It must play then. When
+    // both copies of N are bad, both go without a count and N is lost.
     nj = 0;
+    sent_last = 0;
     for (tj = t0 + 1000.0; tj < t0 + 60000.0; tj += 4000.0) begin
       real ta = tj, tb = tj + skew_ns[last];
-      if (nj == 8) begin
-        void'(emit(last, next_seq[last], 60, ta, tb + 20.0 * period_core, IMP_BAD_UDP, IMP_NONE));
+      if (nj == 8 || nj == 11) begin
+        tb += 20.0 * period_core;
+        void'(emit(last, next_seq[last], 60, ta, tb, IMP_BAD_UDP, nj == 8 ? IMP_NONE : IMP_BAD_UDP));
         next_seq[last]++;
+        sent_last++;
         ta += wire_ns(60);
         tb += wire_ns(60);
       end
       void'(emit(last, next_seq[last], 60, ta, tb));
       next_seq[last]++;
+      sent_last++;
       nj++;
     end
 
@@ -109,6 +122,13 @@
     else if (lone_lat_max > twin_lat_max + 10)
       fail($sformatf("a lone copy left %0d cycles after its due time, twins at most %0d: not on the early path's base",
                      lone_lat_max, twin_lat_max));
+
+    // every packet of the last flow but the doubly bad one plays, with one duplicate each
+    if (ctr(rd[last], C_PLAYED) != sent_last - 1 || ctr(rd[last], C_DUP) != sent_last - 1 ||
+        ctr(rd[last], C_LOST) != 1)
+      fail($sformatf("flow %0d: played %0d, duplicates %0d, lost %0d; expected %0d, %0d and 1",
+                     last, ctr(rd[last], C_PLAYED), ctr(rd[last], C_DUP), ctr(rd[last], C_LOST),
+                     sent_last - 1, sent_last - 1));
   endtask
 
   // Sequence numbers: random starts after reset and after a table write, a sender
@@ -180,10 +200,11 @@
   endtask
 
   // Back pressure: out_ready random every cycle under mixed lengths, then toggling every
-  // cycle, then out_ready low for 20 us while 1,510-byte frames at line rate fill the ring
+  // cycle, then out_ready low inside a long packet until the ring overflows
   task automatic run_backpressure();
     bytes_t rd [FLOWS], gr;
     real t0, t;
+    int unsigned overflow_before, overflow_after;
     power_on(64);
     for (int f = 0; f < FLOWS; f++) skew_ns[f] = 100.0 * period_core;
     configure_all(2400);
@@ -205,14 +226,28 @@
     drain(30000);
     rdy_mode = 0;
 
-    t = $realtime + 200.0;
-    t = stream(t, 39, ALL, 1506, 1506, 1.0);
-    at_time(t - 1750.0 * period_core);
-    info("out_ready low for 20 us");
-    rdy_pause = 1750;
+    // The first packet, 1,510 bytes from path A, is held after one to three beats for
+    // 46 us while line-rate frames fill path A's ring behind it. The frames of 200 to 700
+    // bytes would spread over most of the held packet if it lost its space. The 1,510-byte
+    // frames after them surely find the ring full and must be discarded whole.
+    overflow_ok = 1;
+    t = stream($realtime + 200.0, 30, ALL, 1506, 1506, 1.0);
+    t = stream(t, 80, ALL, 200, 700, 1.0);
+    t = stream(t, 25, ALL, 1506, 1506, 1.0);
+    hold_cycles = 4000;
+    hold_after = rand_range(1, 3);
+    while (hold_after > 0) core_edges(1);
+    overflow_before = overflows(0);
+    info($sformatf("out_ready held inside packet id %0d", hold_id));
+    while (rdy_pause > 0) core_edges(1);
+    overflow_after = overflows(0);
+    info($sformatf("out_ready released: %0d frames found the ring of path A full, ring peak %0d words on A, %0d on B (model bound)",
+                   overflow_after - overflow_before, model.ring_peak[0], model.ring_peak[1]));
+    if (overflow_after == overflow_before) fail("bench: the ring of path A did not fill during the pause");
     at_time(t);
     drain();
-    info($sformatf("ring peak %0d words on A, %0d on B (model bound)", model.ring_peak[0], model.ring_peak[1]));
+    overflow_ok = 0;
+    if (!out_count.exists(hold_id)) fail($sformatf("the packet held in its read, id %0d, never came", hold_id));
     read_all(rd, gr);
   endtask
 
@@ -273,7 +308,7 @@
   endtask
 
   // Commands on both paths 40 us apart, each way round: one execution and one reply each,
-  // in order; the number wraps; a processor restart; a core reset while numbers are high
+  // in order; the number wraps; a processor restart; core resets while numbers are high
   task automatic run_mgmt_skew();
     bytes_t rd [FLOWS], gr, got;
     real t;
@@ -326,6 +361,13 @@
     settle_mgmt();
     apply_reset(1, 0, 0, 32);
     proc_number = 16'd29000;
+    cmd(8'h03, 0, null, 0, 3, 0.0, 1);
+
+    // the same with the processor past 32,768, older than 0, carrying on from its number
+    proc_number = 16'd40000;
+    for (int i = 0; i < 2; i++) cmd(8'h03, 0, null, 0);
+    settle_mgmt();
+    apply_reset(1, 0, 0, 32);
     cmd(8'h03, 0, null, 0, 3, 0.0, 1);
     for (int f = 0; f < 2; f++) write_flow(f, cfg[f]);
     t = stream($realtime + 200.0, 40, 8'h03, 60, 60, 0.1);

@@ -142,6 +142,12 @@ module waitara_sps_tb;
   int rdy_low_left = 0;
   bit rdy_hold = 0;
 
+  // A pause that starts inside a long media packet of path A once hold_after of its beats
+  // have moved (0 disarms it), lasting hold_cycles
+  int hold_after = 0;
+  int hold_cycles = 0;
+  int unsigned hold_id = 0;
+
   // out_ready changes on the falling edge, away from the block's sampling edge
   always @(negedge clk_core) begin
     if (rdy_hold) rdy_hold = 0;
@@ -198,6 +204,7 @@ module waitara_sps_tb;
   expect_t  pkt_exp;
   longint   avail = 0;
   longint   ready_low_cycles = 0;
+  longint   last_beat_cycle = 0;
 
   // figures and statistics
   bit       measure = 0;
@@ -217,6 +224,7 @@ module waitara_sps_tb;
   int       lone_count = 0;
   bit       band_check = 0;
   bit       intent_check = 1;
+  bit       overflow_ok = 0;
   int       reply_seen [int];
   bytes_t   reply_got [int];
 
@@ -273,7 +281,8 @@ module waitara_sps_tb;
       ev = port_events[k];
       port_events.delete(k);
       cls = model.frame_in(ev.path, ev.data, ev.fcs_err, ev.cut, ev.eop_cycle, ev.pkt_id, fl, sq);
-      if (intent_check && !ev.cut && ev.eop_cycle > model.core_reset_t && cls != ev.intent)
+      if (intent_check && !ev.cut && ev.eop_cycle > model.core_reset_t && cls != ev.intent &&
+          !(overflow_ok && cls == CL_OVERFLOW && ev.intent inside {CL_GOOD, CL_BAD}))
         fail($sformatf("bench: frame id %0d on path %s meant as %s was taken as %s by the model",
                        ev.pkt_id, ev.path ? "B" : "A", ev.intent.name(), cls.name()));
       if (cls == CL_GOOD && ev.pkt_id != 0) good_flow[ev.pkt_id] = fl;
@@ -380,7 +389,8 @@ module waitara_sps_tb;
           if (e.in_window && !e.late) ontime_beats += beats_of(d.size());
           if (e.latency < lat_min) lat_min = e.latency;
           if (e.latency > lat_max) lat_max = e.latency;
-          if (e.p.lone) begin
+          // a copy played beside a bad twin is timed like a lone one
+          if (e.p.lone || !e.p.twin.good) begin
             lone_count++;
             if (e.latency > lone_lat_max) lone_lat_max = e.latency;
           end else if (e.latency > twin_lat_max) twin_lat_max = e.latency;
@@ -500,6 +510,14 @@ module waitara_sps_tb;
     if (out_eop === 1'b1 && (out_keep == 0 || ((out_keep + 16'h1) & out_keep) != 0))
       fail($sformatf("out_keep %04h on the last beat is not contiguous from lane 0", out_keep));
     for (int i = 0; i < 16; i++) if (out_keep[i]) pkt.push_back(out_data[8*i +: 8]);
+    if (!pkt_mgmt && pkt_exp != null && pkt_exp.p != null && pkt_exp.p.data.size() - pkt.size() <= READ_MARGIN)
+      model.read_ending(pkt_exp.p);
+    if (hold_after > 0 && !pkt_mgmt && out_eop !== 1'b1 && pkt_exp != null && pkt_exp.p != null &&
+        pkt_exp.p.path == 0 && pkt_exp.p.data.size() >= 1000 && pkt.size() == 16 * hold_after) begin
+      rdy_pause = hold_cycles;
+      hold_id = pkt_exp.p.pkt_id;
+      hold_after = 0;
+    end
     if (out_eop === 1'b1) begin
       in_pkt = 0;
       if (pkt_mgmt) reply_done(pkt_flow, pkt);
@@ -533,7 +551,10 @@ module waitara_sps_tb;
     end
     if (out_ready !== 1'b1) ready_low_cycles++;
     else if (out_valid !== 1'b1) avail++;
-    if (out_valid === 1'b1 && out_ready === 1'b1) beat();
+    if (out_valid === 1'b1 && out_ready === 1'b1) begin
+      last_beat_cycle = core_cycle;
+      beat();
+    end
     pv_valid = out_valid;
     pv_ready = out_ready;
     pv_sop = out_sop;
@@ -892,7 +913,10 @@ module waitara_sps_tb;
       n++;
     end
     if (n >= max_cycles) fail($sformatf("traffic did not drain in %0d cycles", max_cycles));
+
+    // packets that may or may not come can still be queued behind a backlog
     core_edges(300);
+    while (core_cycle - last_beat_cycle < 300) @(posedge clk_core);
     for (int f = 0; f < FLOWS; f++)
       while (exp_media[f].size() > 0) model.played_done(exp_media[f].pop_front().p, 0, core_cycle);
   endtask
