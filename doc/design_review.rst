@@ -6,7 +6,9 @@ only the requirements and the plan. Each worked concrete cases through it and re
 faults that they could show. The table keeps each finding, the fix that went into the
 plan (or the reason for none), and the test or run that covers it. A second reading of
 the plan added DR-10 to DR-15, and the model checking of the merge rules DR-16 to DR-19. Which of these runs pass today is in ``signoff/pending`` and
-the README.
+the README. ``make review-cases`` puts the behaviour that the plan first described for
+DR-10 to DR-13 and DR-15 back into a copy of the RTL, one patch each (with variants), and
+requires the covering run to fail on every copy.
 
 .. list-table::
    :header-rows: 1
