@@ -85,4 +85,22 @@ reset simulation on its netlist) passed: ``clk_core`` at slow 2.99 ns insertion 
 0.26 ns skew with the SRAMs within 0.11 ns, hold buffers 2.33% of cell area, no
 TopMetal2, every reset from its own domain, all eight chains shifted, no X after reset.
 
-Not run yet in this record: DRC, LVS and the function checks of the ECO configuration.
+A later ``--only size,equiv,gatesim`` run with the ECO's reference passed size and
+equivalence. Its gate simulation ran while the bench's ``backpressure`` run was being
+rewritten, and failed on that run with the reference netlist. Once the bench was
+committed, ``--only lock,design,bench,coverage,mutants,gatesim,goals --record`` passed
+every function check on the ECO configuration: all bench runs, coverage, 26 of 30
+mutants, and all 24 gate simulations of both netlists. The goals on the ECO's frozen
+figures had nothing to read in a run without ``frozen``.
+
+DRC
+---
+
+An ``--only drc`` run of the ECO layout was started beside the closed block's DRC run.
+Each of the kit's rule parts runs as its own KLayout process of 2 to 7 GB. With both runs
+and a sign-off run of the other checks on the 47 GB machine, the kernel's out-of-memory
+killer ended two of the ECO's KLayout processes (the main rules and extra part 0) and
+the other sign-off run. The ECO's extra parts 1, 2, 3 and 5 had finished with no
+marker. The ECO's DRC run was then stopped, and the other checks were run again alone.
+The NWell and latch-up parts took over three hours on the closed layout, so the ECO's
+DRC needs a run of its own, with nothing large beside it.
