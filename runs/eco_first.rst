@@ -93,6 +93,19 @@ every function check on the ECO configuration: all bench runs, coverage, 26 of 3
 mutants, and all 24 gate simulations of both netlists. The goals on the ECO's frozen
 figures had nothing to read in a run without ``frozen``.
 
+The record run, ``--only logic,layout,timing,lvs --record`` (out folder
+``build/signoff-eco-rec``, 68 minutes at four jobs), passed all 22 checks it ran and wrote
+the ECO's figures into ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  size, structure, placement, antenna, grid, crossings, macros, equiv, parasitics,
+         electrical, slack, corners, frozen, constrained, exceptions, clocks, sdc, power,
+         routing, ir, rtl, lvs
+   figures: synth_cells=86337 cell_area_um2=2.2375e+06 power_mw=81.617
+            setup_slack_ns=0.53297 hold_slack_ns=0.050337
+   SIGNOFF PARTIAL waitara_sps_eco (not signed off): 22 passed
+
 DRC
 ---
 
