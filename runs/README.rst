@@ -110,3 +110,13 @@ later runs are held within 2% of them.
      - 0 router violations; DRC running
      - 6.70 (cells and SRAMs after routing)
      - eco_first.rst
+   * - closed layout, DRC alone with patience 8
+     - flow b8a4385, RTL 8e94823
+     - sign-off DRC
+     -
+     -
+     -
+     -
+     - 0 markers in every part that finished; the front part killed for memory
+     -
+     - drc_patience.rst

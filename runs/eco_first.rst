@@ -112,8 +112,9 @@ DRC
 An ``--only drc`` run of the ECO layout was started beside the closed block's DRC run.
 Each of the kit's rule parts runs as its own KLayout process of 2 to 7 GB. With both runs
 and a sign-off run of the other checks on the 47 GB machine, the kernel's out-of-memory
-killer ended two of the ECO's KLayout processes (the main rules and extra part 0) and
-the other sign-off run. The ECO's extra parts 1, 2, 3 and 5 had finished with no
-marker. The ECO's DRC run was then stopped, and the other checks were run again alone.
-The NWell and latch-up parts took over three hours on the closed layout, so the ECO's
-DRC needs a run of its own, with nothing large beside it.
+killer ended the ECO's extra part 0, the closed block's main-rules front part
+(runs/drc_patience.rst) and the other sign-off run. The ECO's extra parts 1, 2, 3 and 5
+had finished with no marker. The ECO's DRC run was then stopped, and the other checks
+were run again alone. The NWell and latch-up parts took about four hours each on the
+closed layout, so the ECO's DRC needs a run of about 4.5 hours with the machine to
+itself.
