@@ -100,3 +100,9 @@ max = 0
 [[goal]]
 figure = "bench_reordered_packets"
 max = 0
+
+# outline at the starting utilization of 52%, from the frozen RTL: an L in a
+# 5,116.80 x 3,197.88 um bounding box, the figure being the box
+[[goal]]
+figure = "die_area_um2"
+max = 16363000
