@@ -193,7 +193,6 @@ endef
 handoff: handoff-closed handoff-eco handoff-reports
 
 # timing and IR reports of the last whole sign-off run of each database
-SIGNOFF_OUT ?= build/signoff
 handoff-reports:
 	for pair in closed:$(DESIGN) eco:$(DESIGN)_eco; do \
 	    run=$(SIGNOFF_OUT)/$${pair#*:}; out=$(HANDOFF)/$${pair%%:*}/reports; \
@@ -292,19 +291,34 @@ TM2_PITCH ?= 150
 power-sources: $(RESULTS)/final.def
 	python3 scripts/power_sources.py --def $< --config signoff/$(DESIGN).common.toml --pitch $(TM2_PITCH)
 
-# sign-off of the finished layout, built from the sources, with the own checks,
-# then the kit update ECO on that layout, its own checks and its sign-off, and the hand-off
+# sign-off of the finished layout, built from the sources, with the own checks, then the kit
+# update ECO on that layout and its own checks, then the release runs of both levels side by
+# side, each in its own folder on SIGNOFF_THREADS cores, and the hand-off. Each DRC rule part
+# is a KLayout process of 2 to 7 GB: two release runs fit the machine's 47 GB, a third does not.
+SIGNOFF_THREADS ?= 7
+SIGNOFF_OUT ?= build/signoff
+
 signoff: layout
 	status=0; \
 	$(MAKE) own-checks check-layout-fails || status=1; \
 	$(MAKE) check-reset-domains RESET_NETLIST=$(RESULTS)/final.v check-reset-domains-fails || status=1; \
 	$(MAKE) scan-shift scan-shift-fails xprop xprop-fails || status=1; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
 	$(MAKE) eco equivalence-eco eco-changes-fails eco-own-checks || status=1; \
 	$(MAKE) scan-shift xprop-netlist NETLIST=$(ECO_RESULTS)/final.v SIM_WORK=build/sim-eco || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) || status=1; \
+	$(MAKE) release-runs || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
+
+# the release runs alone, on the layouts as built; each prints its verdict into NAME.log
+.PHONY: release-runs
+release-runs:
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/$(DESIGN).toml --release -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$(DESIGN) \
+	    > $(SIGNOFF_OUT)/$(DESIGN).log 2>&1 & closed=$$!; \
+	signoff run signoff/$(DESIGN)_eco.toml --release -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$(DESIGN)_eco \
+	    > $(SIGNOFF_OUT)/$(DESIGN)_eco.log 2>&1 & eco=$$!; \
+	status=0; wait $$closed || status=1; wait $$eco || status=1; \
+	tail -n 1 $(SIGNOFF_OUT)/$(DESIGN).log $(SIGNOFF_OUT)/$(DESIGN)_eco.log; exit $$status
 
 # pictures: floorplan and placement of the build, the placement density of the finished block
 # for the run records, and the routed block for the README
