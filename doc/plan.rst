@@ -6,9 +6,20 @@ receives every ST 2110 flow twice, once over each of the facility's two network 
 Each copy enters through its own receive front end, header parser and delay line, and a
 merge selector plays each flow out after its configured delay, one good copy of each
 packet, dropping the other. A path that fails is crossed at a packet boundary with no gap,
-repeat or reorder. The block is one flat hard macro of about 31,000 cells and ten SRAMs on
-IHP SG13G2, closed at 87.5 MHz. What is seen at the ports, the management protocol and the
-merge rules are in doc/interface.rst; this page explains how the block does it.
+repeat or reorder. The block is one flat hard macro with ten SRAMs on IHP SG13G2, closed at
+87.5 MHz. What is seen at the ports, the management protocol and the merge rules are in
+doc/interface.rst; this page explains how the block does it.
+
+Size. The requirements estimate about 31,000 cells. The frozen RTL at ``FLOWS`` = 8, the
+smallest allowed value, synthesizes to 70,805 cells with 19,765 registers (the closed
+layout's synthesis, runs/signoff_third.rst), and the floorplan adds 14,099 tie cells, one
+for each tied pin. Each flow costs about 3,600 cells: its flow-table entry with the two
+match comparators, its row of seven 32-bit counters and its state in the merge selector.
+The rest does not depend on ``FLOWS``: the two receive FIFOs, the parsers with their stored
+beats and checksum pipelines, the delay-line writers and ring control, the egress word
+buffer and the management queues. The per-flow cost and the split come from the trial
+synthesis at 8, 12 and 16 flows (runs/trial_synthesis.rst). The design is neither padded
+nor cut to meet the estimate.
 
 Data flow
 ---------
