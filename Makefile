@@ -292,10 +292,12 @@ power-sources: $(RESULTS)/final.def
 	python3 scripts/power_sources.py --def $< --config signoff/$(DESIGN).common.toml --pitch $(TM2_PITCH)
 
 # sign-off of the finished layout, built from the sources, with the own checks, then the kit
-# update ECO on that layout and its own checks, then the release runs of both levels side by
-# side, each in its own folder on SIGNOFF_THREADS cores, and the hand-off. Each DRC rule part
-# is a KLayout process of 2 to 7 GB: two release runs fit the machine's 47 GB, a third does not.
-SIGNOFF_THREADS ?= 7
+# update ECO on that layout and its own checks, then the release runs of both levels, each
+# in its own folder, and the hand-off. The release runs go one after the other: side by side
+# on 7 cores each they peaked at 48.0 GB of memory and 8.2 GB of swap (runs/release_first.rst),
+# over the machine's 47 GB, since each run's own process holds 8 to 15 GB and each DRC rule
+# part is a KLayout process of 4 to 6 GB.
+SIGNOFF_THREADS ?= 14
 SIGNOFF_OUT ?= build/signoff
 
 signoff: layout
@@ -309,16 +311,18 @@ signoff: layout
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
-# the release runs alone, on the layouts as built; each prints its verdict into NAME.log
+# the release runs alone, on the layouts as built; each writes its log beside its folder
+# and ends in its verdict line
 .PHONY: release-runs
 release-runs:
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/$(DESIGN).toml --release -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$(DESIGN) \
-	    > $(SIGNOFF_OUT)/$(DESIGN).log 2>&1 & closed=$$!; \
-	signoff run signoff/$(DESIGN)_eco.toml --release -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$(DESIGN)_eco \
-	    > $(SIGNOFF_OUT)/$(DESIGN)_eco.log 2>&1 & eco=$$!; \
-	status=0; wait $$closed || status=1; wait $$eco || status=1; \
-	tail -n 1 $(SIGNOFF_OUT)/$(DESIGN).log $(SIGNOFF_OUT)/$(DESIGN)_eco.log; exit $$status
+	status=0; \
+	for name in $(DESIGN) $(DESIGN)_eco; do \
+	    signoff run signoff/$$name.toml --release -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$$name \
+	        > $(SIGNOFF_OUT)/$$name.log 2>&1 || status=1; \
+	    tail -n 1 $(SIGNOFF_OUT)/$$name.log; \
+	done; \
+	exit $$status
 
 # pictures: floorplan and placement of the build, the placement density of the finished block
 # for the run records, and the routed block for the README
