@@ -294,9 +294,9 @@ power-sources: $(RESULTS)/final.def
 # sign-off of the finished layout, built from the sources, with the own checks, then the kit
 # update ECO on that layout and its own checks, then the release runs of both levels, each
 # in its own folder, and the hand-off. The release runs go one after the other: side by side
-# on 7 cores each they peaked at 48.0 GB of memory and 8.2 GB of swap (runs/release_first.rst),
-# over the machine's 47 GB, since each run's own process holds 8 to 15 GB and each DRC rule
-# part is a KLayout process of 4 to 6 GB.
+# on 7 cores each they needed 47.7 GB of memory and 8.2 GB of swap (runs/release_first.rst),
+# over the machine's 47 GB, since each run's own process grows to 16.5 GB and each DRC rule
+# part is a KLayout process of up to 7.3 GB.
 SIGNOFF_THREADS ?= 14
 SIGNOFF_OUT ?= build/signoff
 
