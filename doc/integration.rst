@@ -69,6 +69,34 @@ the driving cells, so that the fast view carries the fast corner's clock-to-outp
 The models leave out path exceptions given with ``-through`` or ``-to`` (the crossing and
 reset bounds), so they can be tighter than the block, never looser.
 
+Sign-off state and DRC
+----------------------
+
+Both sets are signed off: ``signoff run signoff/waitara_sps.toml --release`` and
+``signoff run signoff/waitara_sps_eco.toml --release`` each end in SIGNOFF PASS on the
+layouts that ``make`` builds (runs/release_second.rst, the runs that ``make signoff``
+made from a clean checkout).
+
+The DRC of those release runs is the kit's main KLayout rule deck (its front-end,
+back-end and well parts) on the whole GDS, with no marker. The SRAMs are the kit's black
+boxes there: their pins and the spacing of other shapes to their metal are checked, not
+their insides. A release of a block of over 10,000 cells leaves out the kit's extra rule
+parts (among them NWell and the latch-up rule LU.c), and the block's density rules were
+not run, since the block carries no metal fill; the chip's fill and density check cover
+the block's area.
+
+The extra rules ran in ``signoff run ... --only drc`` runs of their own, with the
+patience raised eightfold, since two of their parts run flat on one thread for about four
+hours each on this die:
+
+- closed block's GDS: every extra part finished with no marker (runs/drc_patience.rst);
+  the main rules' front part of that run was killed for memory, and passed in the
+  release runs;
+- ECO's GDS: extra parts 1, 2, 3 and 5 finished with no marker (runs/eco_first.rst); the
+  NWell and latch-up parts have not yet finished on it, and a run of them is still to be
+  made. Until then the chip's own DRC with the kit's extra rules is the only check of
+  those two parts on the ECO's layout.
+
 Views handed over
 -----------------
 

@@ -120,3 +120,33 @@ later runs are held within 2% of them.
      - 0 markers in every part that finished; the front part killed for memory
      -
      - drc_patience.rst
+   * - make signoff from a clean checkout, release runs of both levels side by side
+     - e3349df (flow b8a4385, ECO 845b86a)
+     - SIGNOFF PASS on both levels, ``--release``
+     - +0.780; ECO +0.533
+     - 0.00
+     - +0.043; ECO +0.050
+     - not rerun
+     - main rules 0 markers on both; extra rules not run (a release)
+     - 6.50; ECO 6.70 (cells and SRAMs)
+     - release_first.rst
+   * - make signoff from a clean checkout, release runs one after the other
+     - 316a8dc (flow b8a4385, ECO 845b86a)
+     - SIGNOFF PASS on both levels, ``--release``
+     - +0.780; ECO +0.533
+     - 0.00
+     - +0.043; ECO +0.050
+     - not rerun
+     - main rules 0 markers on both; extra rules not run (a release)
+     - 6.50; ECO 6.70 (cells and SRAMs)
+     - release_second.rst
+   * - worst setup and hold paths of the release runs, each mode and corner
+     - 316a8dc
+     - analysis of the release runs' reports
+     - as above
+     -
+     - as above
+     -
+     -
+     -
+     - worst_paths.rst
