@@ -2,7 +2,8 @@ Worst setup and hold paths of the release runs
 ==============================================
 
 The table below is written by ``scripts/worst_paths.py`` from the timing reports of the
-release runs that ``make signoff`` made from a clean checkout (runs/release_first.rst):
+release runs that ``make signoff`` made from a clean checkout at commit 316a8dc
+(runs/release_second.rst; the side-by-side runs of runs/release_first.rst gave the same paths):
 ``build/signoff/waitara_sps`` for the closed block and ``build/signoff/waitara_sps_eco``
 for the kit-update ECO. For each level, mode (``func``, ``shift``) and corner it names
 the path with the least setup slack and the one with the least hold slack, and what
@@ -48,15 +49,18 @@ More hold margin at the SRAM inputs
 
 The hold margin at the descriptor SRAMs can be raised without touching the floorplan,
 the SRAM places, the pins or the grid. These endpoints have setup slack to spare:
-``scripts/endpoint_slack.tcl`` on the same runs' layouts and parasitics gave, for the
-worst hold pin of each level, a setup slack of +10.20 ns (closed, ``u_dline_b`` pin
-``A_DIN[3]``, slow corner) and +10.38 ns (ECO, ``u_dline_a`` pin ``A_DIN[4]``), and
-every other pin it was run on had more than 9.8 ns. The hold repair met each pin with
-the least delay that cleared the flow's margin: the closed block's worst path has one
-``sg13g2_dlygate4sd2_1``, the ECO's worst path three ``sg13g2_buf_1`` cells. The ECO
-itself shows what a longer delay cell gives: its replacement of ``dlygate4sd2`` by
-``dlygate4sd3`` moved ``u_dline_b`` pin ``A_DIN[3]`` from +0.043 ns to +0.174 ns at the
-fast corner, at no cost in setup that mattered (+9.86 ns left at the slow corner).
+``scripts/endpoint_slack.tcl`` on the second release runs' layouts and parasitics
+(the first runs' gave the same) was run on the five worst hold pins of the closed block
+(``A_DIN`` 3 of ``u_dline_b``'s descriptor SRAM, 15, 36, 14 and 4 of ``u_dline_a``'s)
+and on three of the ECO (``A_DIN[4]`` of ``u_dline_a.u_desc``, ``A_DIN[3]`` of
+``u_dline_b.u_desc``, ``A_DIN[16]`` of ``u_dline_b.u_data_3``). At the slow corner the
+worst hold pin of each level has a setup slack of +10.20 ns (closed) and +10.38 ns
+(ECO), and every pin checked has more than 9.8 ns. The hold repair left short delays on these paths: the closed block's worst path has
+one ``sg13g2_dlygate4sd2_1`` (``hold43712``), the ECO's worst path three
+``sg13g2_buf_1`` cells. The ECO shows what a longer delay cell gives: among its other
+changes it replaced ``hold43712`` by ``sg13g2_dlygate4sd3_1`` in place, and the pin it
+drives, ``A_DIN[3]`` of ``u_dline_b.u_desc``, went from +0.043 ns to +0.174 ns at the
+fast corner, with +9.86 ns of setup slack left at the slow corner.
 
 A scripted ECO on the routed database could therefore swap the hold buffers of the 2 x 64
 descriptor data pins (and the data SRAMs' inputs, where the same holds) for delay cells,
