@@ -112,6 +112,12 @@ grid to the closed block's final DEF. ``make eco-own-checks`` runs the project's
 checks on the ECO database: clock insertion and skew at each corner, hold buffers, no
 TopMetal2, reset domains, and the list of changes.
 
+``signoff run signoff/waitara_sps_eco.toml --release``, which ``make signoff`` runs after
+the closed block's, ends in SIGNOFF PASS (runs/release_second.rst). Its DRC is the kit's
+main rule deck; the kit's extra rules are left out of a release of this size, and on the
+ECO's GDS their NWell and latch-up parts are still to be run to the end
+(doc/integration.rst).
+
 Results
 -------
 
