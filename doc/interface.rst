@@ -299,11 +299,14 @@ Each path stores frame data in a ring of 2,048 words of 32 bytes shared by all f
 arrival order, every frame starting on a word boundary, and one descriptor per frame in
 the flow's region of its descriptor memory. A frame that finds the ring full, or its
 flow's region full, is discarded whole and counted as an overflow of that path. Ring space
-is freed behind the oldest frame still stored or still being read. One word of the ring
-always stays empty, so at most 2,047 words hold frames. The free limit is moved by a scan
-of the flows' heads that takes ``FLOWS`` + 2 core cycles a round and waits while a head
-is being fetched, so words become free again some cycles after the frame that held them
-has been read.
+is freed behind the oldest frame still stored or still being read. A played frame is being
+read until its last word has been read from the ring. The block holds at most 512 bytes
+read from the ring that have not yet left the output port, however long ``out_ready``
+stays low, so a played frame keeps its ring space while more than 512 bytes of it are
+still to leave. One word of the ring always stays empty, so at most 2,047 words hold
+frames. The free limit is moved by a scan of the flows' heads that takes ``FLOWS`` + 2
+core cycles a round and waits while a head is being fetched, so words become free again
+some cycles after the frame that held them has been read.
 
 Management
 ----------
