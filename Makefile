@@ -158,7 +158,7 @@ eco-changes-fails: $(KIT_UPDATE)/setRC.tcl
 	$(call expect_fault,$(ECO_CHANGES) --start tests/cases/eco_start_cells.tsv --final tests/cases/eco_final_banned.tsv,SRAM u_ram is moved)
 
 # own checks of the ECO database, as for the closed block
-$(ECO_REPORTS)/clock_arrivals_%.tsv: $(ECO_RESULTS)/final.odb scripts/clock_arrivals.tcl
+$(ECO_REPORTS)/clock_arrivals_%.tsv: $(ECO_RESULTS)/final.odb scripts/clock_arrivals.tcl flow/kit_vias.tcl
 	$(ECO_ENV) CORNER=$* ARRIVALS=$@ $(LAYOUT) scripts/clock_arrivals.tcl > $(ECO_LOGS)/clock_arrivals_$*.log 2>&1
 
 .PHONY: eco-own-checks
@@ -173,35 +173,73 @@ eco-own-checks: $(ECO_REPORTS)/clock_arrivals_slow.tsv $(ECO_REPORTS)/clock_arri
 	$(ECO_CHANGES) --start $(ECO_REPORTS)/eco_start_cells.tsv --final $(ECO_REPORTS)/eco_final_cells.tsv || status=1; \
 	exit $$status
 
-# hand-off views of the closed block and of the ECO: GDS, LEF abstract, Liberty models at
-# each corner, netlist, SPEF and the constraints, each corner in a session of its own
+# hand-off views of the closed block and of the ECO: GDS, LEF abstract of the L, Liberty
+# models and SPEF at each corner, netlist and the constraints, each corner in a session of its
+# own
 HANDOFF ?= build/handoff
 CORNER_NAMES := slow typ fast
+STA ?= sta
+TECH_LEF := $(PLATFORM_VIEWS)/lef/sg13g2_tech.lef
+LEF_LAYERS := --free-layer TopMetal2
+CHECK_LEF = python3 scripts/check_lef.py --tech $(TECH_LEF) $(LEF_LAYERS) \
+            $(foreach layer,Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1,--cover-layer $(layer))
 
 # $(call handoff_views,RESULTS,OUT,ENV)
 define handoff_views
-	@mkdir -p $(2)
+	@mkdir -p $(2)/work $(2)/reports
 	for corner in $(CORNER_NAMES); do \
-	    $(3) RESULTS_DIR=$(1) CORNER=$$corner VIEWS_DIR=$(2) $(LAYOUT) flow/handoff.tcl > $(2)/views_$$corner.log 2>&1 \
-	        || { tail -20 $(2)/views_$$corner.log; exit 1; }; \
+	    $(3) RESULTS_DIR=$(1) CORNER=$$corner VIEWS_DIR=$(2) $(LAYOUT) flow/handoff.tcl > $(2)/work/views_$$corner.log 2>&1 \
+	        || { tail -20 $(2)/work/views_$$corner.log; exit 1; }; \
 	done
+	python3 scripts/lef_outline.py --lef $(2)/work/$(DESIGN)_bounding_box.lef --def $(1)/final.def \
+	    --tech $(TECH_LEF) $(LEF_LAYERS) --out $(2)/$(DESIGN).lef
+	$(CHECK_LEF) --lef $(2)/$(DESIGN).lef --def $(1)/final.def
+	$(call expect_fault,$(CHECK_LEF) --lef $(2)/work/$(DESIGN)_bounding_box.lef --def $(1)/final.def,enters the notch)
 	cp $(1)/final.gds $(2)/$(DESIGN).gds
 	cp constraints/*.sdc $(2)/
+endef
+
+# Each model against the block's own port timing at its corner: the routed netlist on the
+# release run's parasitics, with and without the sign-off derates.
+# $(call model_ports,OUT,ENV,RUN)
+define model_ports
+	for pair in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+	    corner=$${pair%%:*}; jobs=""; \
+	    for side in block block_plain model; do \
+	        $(2) CORNER=$$corner VIEWS_DIR=$(1) SIDE=$$side BLOCK_SPEF=$(3)/parasitics/$${pair#*:}.spef \
+	            OUT=$(1)/work/ports_$${side}_$$corner.tsv \
+	            $(STA) -no_splash -exit scripts/model_compare.tcl > $(1)/work/ports_$${side}_$$corner.log 2>&1 & \
+	        jobs="$$jobs $$!:$$side"; \
+	    done; \
+	    for job in $$jobs; do \
+	        wait $${job%%:*} || { tail -20 $(1)/work/ports_$${job#*:}_$$corner.log; exit 1; }; \
+	    done; \
+	done
+	python3 scripts/model_compare.py $(1)/work/ports_*.tsv --set $(notdir $(1)) --rst $(1)/reports/model_ports.rst
 endef
 
 .PHONY: handoff handoff-closed handoff-eco handoff-reports
 handoff: handoff-closed handoff-eco handoff-reports
 
-# timing and IR reports of the last whole sign-off run of each database
+# reports of each level's release run: verdict lines with the DRC, LVS and IR-drop results,
+# timing reports of every mode and corner with the worst paths, IR drop of each rail, the
+# models' port timing against the block's, and for the ECO its list of changed instances
 handoff-reports:
 	for pair in closed:$(DESIGN) eco:$(DESIGN)_eco; do \
 	    run=$(SIGNOFF_OUT)/$${pair#*:}; out=$(HANDOFF)/$${pair%%:*}/reports; \
 	    test -f $$run/report.json || { echo "no sign-off run in $$run"; exit 1; }; \
 	    mkdir -p $$out/timing $$out/ir; \
 	    cp $$run/report.json $$out/; \
-	    (cd $$run/timing && find . -name '*.rpt' -exec cp --parents {} $(CURDIR)/$$out/timing/ \;); \
-	    cp $$run/ir/*.log $$run/ir/*.csv $$out/ir/; \
+	    python3 scripts/signoff_summary.py $$run --log $$run.log --out $$out/summary.txt || exit 1; \
+	    python3 scripts/worst_paths.py $${pair%%:*}=$$run --rst $$out/worst_paths.rst > $$out/worst_paths.txt || exit 1; \
+	    timing=$$(realpath $$out/timing); \
+	    (cd $$run/timing && find . -name '*.rpt' -exec cp --parents -t $$timing {} +) || exit 1; \
+	    cp $$run/ir/*.log $$run/ir/*.csv $$out/ir/ || exit 1; \
 	done
+	$(call model_ports,$(HANDOFF)/closed,,$(SIGNOFF_OUT)/$(DESIGN))
+	$(call model_ports,$(HANDOFF)/eco,$(ECO_ENV),$(SIGNOFF_OUT)/$(DESIGN)_eco)
+	cp $(ECO_REPORTS)/eco_changes.tsv $(HANDOFF)/eco/
+	grep -v '^#' $(ECO_REPORTS)/eco_changes.tsv | cut -f4 | sort | uniq -c > $(HANDOFF)/eco/eco_changes_counts.txt
 
 handoff-closed: $(RESULTS)/final.gds
 	$(call handoff_views,$(RESULTS),$(HANDOFF)/closed,)
@@ -259,7 +297,7 @@ CHECK_LAYERS := python3 scripts/check_gds_layers.py --top $(DESIGN)
 
 own-checks: check-clocks check-hold-buffers check-gds-layers
 
-$(REPORTS)/clock_arrivals_%.tsv: $(RESULTS)/final.odb scripts/clock_arrivals.tcl
+$(REPORTS)/clock_arrivals_%.tsv: $(RESULTS)/final.odb scripts/clock_arrivals.tcl flow/kit_vias.tcl
 	CORNER=$* ARRIVALS=$@ $(LAYOUT) scripts/clock_arrivals.tcl > $(LOGS)/clock_arrivals_$*.log 2>&1
 
 check-clocks: $(REPORTS)/clock_arrivals_slow.tsv $(REPORTS)/clock_arrivals_typ.tsv $(REPORTS)/clock_arrivals_fast.tsv

@@ -15,6 +15,7 @@ read_db $results_dir/final.odb
 source $layer_rc_file
 set modes {func constraints/func.sdc}
 read_modes
+source flow/kit_vias.tcl
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 
 # The SRAMs' read data registers sit in the same wrapper as the macro.
