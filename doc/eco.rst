@@ -72,57 +72,56 @@ which it has no rule. The rules are kept once, in ``flow/eco_settings.tcl``, and
 ECO's reference for equivalence. That reference is proved equal to the RTL by ``make
 equivalence-eco``.
 
-Stages
-------
+Changes by kind
+---------------
+
+``make eco`` lists every changed instance in ``build/eco/reports/eco_changes.tsv``, with
+its old and new cell, and the ECO hand-off set carries the list and its counts. Fill cells
+are left out.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 20 15 65
 
-   * - Stage
-     - What it does
-   * - ``eco_cells``
-     - reads the closed ``final.odb`` with the updated Liberty and layer RC, removes the
-       fill, replaces the banned cells, legalizes only the changed cells with every
-       other cell locked, repairs slew, capacitance, setup and hold on routed wires with
-       the banned cells out of reach, and repairs antennas. Every net whose pins changed
-       loses its detailed wiring.
-   * - ``eco_route``
-     - detailed route of those nets. The router's violations are judged as in the closed
-       block, where the 156 ports that abut the notch read as shorts to the notch.
-   * - ``eco_finish``
-     - fill, supply connections, antenna check, and a check that no banned instance is
-       left
-   * - ``eco-changes``
-     - ``build/eco/reports/eco_changes.tsv``: every changed instance with its old and new
-       cell (added, replaced, resized or moved; fill cells are left out). It fails on a
-       banned cell and on an SRAM that moved.
+   * - Kind
+     - Instances
+     - What it is
+   * - replaced
+     - 17,818
+     - a banned cell swapped for its replacement under the same name: 12,196
+       ``sg13g2_a22oi_1``, 2,587 ``sg13g2_o21ai_1``, 1,650 ``sg13g2_a21oi_1``, 677
+       ``sg13g2_a221oi_1``, 368 ``sg13g2_dlygate4sd1_1`` and 340 ``sg13g2_dlygate4sd2_1``
+   * - added
+     - 16,056
+     - 15,460 first stages of the two-cell replacements, and 596 buffers of the repairs
+   * - resized
+     - 37
+     - repair of slew, capacitance, setup or hold on a cell that was not banned
+   * - moved
+     - 36
+     - a cell that legalization pushed aside to make room for a new one
+   * - all
+     - 33,947
+     -
 
-Each stage writes its own checkpoint under ``build/eco/results``, so a change to one stage
-reruns only that stage and those after it. The whole ECO takes about four minutes on
-eight threads.
+The ECO runs on the closed ``final.odb`` in three stages, each with its own checkpoint
+under ``build/eco/results``. ``eco_cells`` replaces the banned cells, legalizes only the
+changed cells with every other cell locked, and repairs slew, capacitance, setup and
+hold on the routed wires with the banned cells out of reach. ``eco_route`` routes the
+nets whose pins changed, and ``eco_finish`` adds fill and checks that no banned instance
+is left. The whole ECO takes about four minutes on eight threads.
 
 Sign-off
 --------
 
 ``signoff/waitara_sps_eco.toml`` signs the ECO off with the same locked limits as the
-closed block. It gives each locked corner the updated Liberty and extraction rules, and
-its ``[frozen]`` table holds pins, pin order, outline, the clock trees and the TopMetal1
-grid to the closed block's final DEF. ``make eco-own-checks`` runs the project's own
-checks on the ECO database: clock insertion and skew at each corner, hold buffers, no
-TopMetal2, reset domains, and the list of changes.
-
-``signoff run signoff/waitara_sps_eco.toml --release``, which ``make signoff`` runs after
-the closed block's, ends in SIGNOFF PASS (runs/release_second.rst). Its DRC is the kit's
-main rule deck; the kit's extra rules are left out of a release of this size, and on the
-ECO's GDS their NWell and latch-up parts are still to be run to the end
+closed block, the updated Liberty and extraction rules at each corner, and a ``[frozen]``
+table that holds pins, pin order, outline, clock trees and the TopMetal1 grid to the
+closed block's final DEF. ``signoff run signoff/waitara_sps_eco.toml --release`` ends in
+SIGNOFF PASS, 31 checks passed, in the run that ``make signoff`` made from a clean
+checkout (runs/release_second.rst). Its DRC is the kit's main rule deck, with no marker.
+The kit's extra rules are left out of a release of this size and are run on their own
 (doc/integration.rst).
-
-Results
--------
-
-Figures from the first ECO of the closed layout (flow b8a4385, ECO of commit 845b86a),
-read from the flow's reports and from the sign-off run named:
 
 .. list-table::
    :header-rows: 1
@@ -140,18 +139,18 @@ read from the flow's reports and from the sign-off run named:
      - 2,040,348
      - 2,237,359
      - report_design_area of the routed stages, less the SRAMs
-   * - Instances changed (added, replaced, resized, moved)
-     -
-     - 33,947
-     - eco-changes
    * - Setup slack, slow corner (ns)
      - +0.780
      - +0.533
-     - sign-off ``--only slack``
+     - release runs
    * - Hold slack (ns)
      - +0.043
      - +0.050
-     - sign-off ``--only slack``
+     - release runs
+   * - Static IR drop, worst rail
+     - 0.089%
+     - 0.083%
+     - release runs
    * - Hold buffers, share of cell area
      - 2.35%
      - 2.33%

@@ -1,20 +1,64 @@
 Integration notes
 =================
 
-Waitara-SPS is delivered as one flat hard block, ``waitara_sps``, with its GDS, LEF,
-Liberty views for each corner, the routed netlist, SPEF and the constraints of both
-modes. This page lists what the chip's integration has to provide around it.
+Waitara-SPS is delivered as one flat hard block, ``waitara_sps``, in two sets: the block
+as closed, and the block after the kit-update ECO (doc/eco.rst). A chip built with the
+updated kit must take the ECO set. Both sets have the same outline, pins, SRAM places and
+power grid, so the chip's floorplan does not depend on the choice.
 
 Outline and pins
 ----------------
 
-The block is an L: a bounding box of 5,116.80 x 3,197.88 um whose upper-right quarter,
-above and right of the inner corner at (2,558.40, 1,598.94), belongs to the MAC/PCS pair.
-Path A's pins sit on the notch's bottom edge and path B's on its inner edge, each in the
-MACs' bit order (``flow/pin_order.txt``), so the MAC outputs reach them without
-crossing. The output stream and ``out_ready`` are on the left edge, toward the
-decapsulator. ``clk_core``, ``rst_core_n`` and the scan pins are on the bottom edge.
-Signal pins are on Metal2 (horizontal edges) and Metal3 (vertical edges).
+The block is an L. Its bounding box is 5,116.80 x 3,197.88 um, and the upper-right
+quarter, above and right of the inner corner at (2,558.40, 1,598.94), is left free for
+the MAC/PCS pair and for the wires from it to the block. The LEF abstract models the L:
+
+- ``SIZE`` is the bounding box, and the L is given as a polygon on the ``OVERLAP`` layer.
+- Metal1 to TopMetal1 are obstructed over the L only, never over the notch.
+- Each signal pin and each TopMetal1 supply strap is cut out of its layer's obstruction
+  with a clearance of 0.60 um on Metal1 to Metal5 and 1.64 um on TopMetal1 (the widest
+  spacing in the kit's rules for those layers).
+- TopMetal2 carries no obstruction. It belongs to the chip's grid.
+
+``make handoff`` checks the written LEF (``scripts/check_lef.py``) and stops if an
+obstruction enters the notch or lies on TopMetal2, if the outline is not the L, if a
+layer from Metal1 to TopMetal1 is not obstructed over the rest of the L, or if a pin is
+off its edge or has an obstruction within its clearance. The same check is run on the
+router's own bounding-box abstract, which must fail.
+
+Signal pins are on Metal2 on horizontal edges and on Metal3 on vertical edges, at the
+edge itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Pins
+     - Edge
+     - Order
+   * - ``rx_a_*``, ``clk_rx_a``, ``rst_rx_a_n`` (78)
+     - the notch's bottom edge, Metal2
+     - path A's MAC bit order (``flow/pin_order.txt``)
+   * - ``rx_b_*``, ``clk_rx_b``, ``rst_rx_b_n`` (78)
+     - the notch's inner edge, Metal3
+     - path B's MAC bit order
+   * - ``out_*`` and ``out_ready``
+     - left edge, Metal3
+     - toward the decapsulator
+   * - ``clk_core``, ``rst_core_n``, ``scan_*``
+     - bottom edge, Metal2
+     - left of the descriptor SRAMs
+
+The chip's router must reach the 156 notch pins from the notch, with a wire on the pin's
+own layer that ends on the pin's outer edge. The block's own router reads the notch as an
+obstruction, so in its own checker each of these pins shows as a zero-width short where
+the pin shape meets the edge of the L (``runs/route_first.rst``). No wire can be changed
+to clear these 156 markers, and they are not DRC errors: the kit's DRC rules and
+sign-off's routing check find nothing there. In the chip, where the notch is open, they
+do not arise.
+
+Clocks and port budgets
+-----------------------
 
 .. list-table::
    :header-rows: 1
@@ -32,58 +76,90 @@ Signal pins are on Metal2 (horizontal edges) and Metal3 (vertical edges).
      - any clock at 25 MHz
      - 8 ns each way, in shift mode only
 
-Port budgets count from the mean arrival of the block's own clock tree, so the chip's
-clock for the decapsulator should be balanced to that arrival, which the timing views
-report. The three clocks are asynchronous to each other; the block holds every crossing
-inside itself.
+The three clocks are asynchronous to each other, and the block holds every crossing
+inside itself. Port budgets count from the mean arrival of the block's own clock tree,
+so the chip's clock for the decapsulator should be balanced to that arrival. The Liberty
+models give it as part of their arcs.
 
 Resets and test
 ---------------
 
-Each of ``rst_core_n``, ``rst_rx_a_n`` and ``rst_rx_b_n`` may be asserted at any time
-and must then be held low for at least 32 core cycles (366 ns) with all three clocks
-running. Their release is synchronized inside the block. For scan, drive ``scan_mode``
-and ``scan_en`` high, clock all three clock pins at 25 MHz and shift eight chains from
-``scan_in[i]`` to ``scan_out[i]`` (chains 0 to 5 on ``clk_core``, 6 on ``clk_rx_a``, 7
-on ``clk_rx_b``). In functional mode both must be tied low.
+Each of ``rst_core_n``, ``rst_rx_a_n`` and ``rst_rx_b_n`` may be asserted at any time and
+must then be held low for at least 32 core cycles (366 ns) with all three clocks running.
+Their release is synchronized inside the block. For scan, drive ``scan_mode`` and
+``scan_en`` high, clock all three clock pins at 25 MHz and shift eight chains from
+``scan_in[i]`` to ``scan_out[i]`` (chains 0 to 5 on ``clk_core``, 6 on ``clk_rx_a``, 7 on
+``clk_rx_b``). In mission mode both must be tied low.
 
 Power
 -----
 
-The block's supplies are VDD and VSS. Its grid has Metal1 rails, Metal5 straps and
-vertical TopMetal1 straps (2.2 um wide, 75.6 um apart for each net), with Metal5
-stripes over the SRAMs. TopMetal2 holds nothing of the block and belongs to the chip's
-grid. The chip is expected to run horizontal TopMetal2 straps across the block, VDD and
-VSS alternating, each net every 150 um, and to join them to every TopMetal1 strap of the
-same net that they cross. The block's static IR drop is analysed with its supply fed at
-exactly those crossings (the feed points are in the ``[power]`` table of
-``signoff/waitara_sps.common.toml``, written by ``scripts/power_sources.py``). The drop in the
-chip's own TopMetal2 grid and bumps comes on top, so the chip must keep its share of the
-3% per-rail budget to what the block's sign-off leaves.
+The block's supplies are VDD and VSS. Its grid has Metal1 rails, Metal5 straps with
+Metal5 stripes over the SRAMs, and vertical TopMetal1 straps, 2.2 um wide and 75.6 um
+apart for each net, which are the supply pins of the LEF. The chip must run horizontal
+TopMetal2 straps across the block, VDD and VSS alternating and each net every 150 um, and
+join them to every TopMetal1 strap of the same net that they cross.
+
+The block's static IR drop was analysed with its supply fed at exactly those crossings
+(1,067 points on VDD and 1,054 on VSS, written by ``scripts/power_sources.py``). The
+worst drop is 0.089% on VDD and 0.082% on VSS for the closed block at 79.9 mW, and 0.074%
+on VDD and 0.083% on VSS for the ECO at 81.6 mW (runs/release_second.rst). The drop in the chip's TopMetal2 grid, bumps and
+package adds to the block's, so the chip may take at most 2.9% of the 3% per-rail budget
+for its own share, measured at the crossing points. A coarser TopMetal2 pitch moves the
+feed points apart and raises the block's share, which would then have to be analysed
+again.
 
 Timing views
 ------------
 
-Each corner's Liberty view is written in a session of its own, from constraints without
-the driving cells, so that the fast view carries the fast corner's clock-to-output.
-The models leave out path exceptions given with ``-through`` or ``-to`` (the crossing and
-reset bounds), so they can be tighter than the block, never looser.
+Each corner's Liberty model is written in a session of its own and timed with that
+corner's RC, as sign-off times the block. The extraction rules of the kit are nominal
+only, so the slow corner uses their capacitance times 1.12 and the fast corner times
+0.88, with the resistance as extracted. Each set has one SPEF for each RC corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Liberty corner
+     - Model
+     - RC corner and SPEF
+   * - slow, 1.08 V, 125 C
+     - ``waitara_sps_slow.lib``
+     - maximum, ``waitara_sps_rc_max.spef``
+   * - typical, 1.20 V, 25 C
+     - ``waitara_sps_typ.lib``
+     - nominal, ``waitara_sps_rc_nominal.spef``
+   * - fast, 1.32 V, -40 C
+     - ``waitara_sps_fast.lib``
+     - minimum, ``waitara_sps_rc_min.spef``
+
+The models are written from constraints without driving cells, so no driver is counted
+into their arcs. Every extraction takes the kit's via resistance, as sign-off does.
+``make handoff`` times every port of the routed block, on the release run's parasitics,
+and of each model under the same plain constraints, and writes the comparison to
+``reports/model_ports.rst`` (runs/handoff_views.rst). The setup and hold checks of the
+inputs follow the block with sign-off's 5% derates, the model being at most 0.027 ns
+looser on setup and 0.006 ns on hold. The clock-to-output arcs carry no derate, so the
+chip must apply its own 5% cell derate to the block's instance, as it does to its own
+cells, to time the outputs as sign-off did. Without it the output arcs are up to 0.24 ns
+optimistic at the slow corner. The models leave out path exceptions given with
+``-through`` or ``-to`` (the crossing and reset bounds), which can only make them tighter
+than the block.
 
 Sign-off state and DRC
 ----------------------
 
 Both sets are signed off: ``signoff run signoff/waitara_sps.toml --release`` and
 ``signoff run signoff/waitara_sps_eco.toml --release`` each end in SIGNOFF PASS on the
-layouts that ``make`` builds (runs/release_second.rst, the runs that ``make signoff``
-made from a clean checkout).
+layouts that ``make`` builds (runs/release_second.rst).
 
 The DRC of those release runs is the kit's main KLayout rule deck (its front-end,
 back-end and well parts) on the whole GDS, with no marker. The SRAMs are the kit's black
-boxes there: their pins and the spacing of other shapes to their metal are checked, not
-their insides. A release of a block of over 10,000 cells leaves out the kit's extra rule
-parts (among them NWell and the latch-up rule LU.c), and the block's density rules were
-not run, since the block carries no metal fill; the chip's fill and density check cover
-the block's area.
+boxes there, so their pins and the spacing of other shapes to their metal are checked,
+not their insides. A release of a block of over 10,000 cells leaves out the kit's extra
+rule parts (among them NWell and the latch-up rule LU.c). The block's density rules were
+not run, since the block carries no metal fill, and the chip's fill and density check
+cover the block's area.
 
 The extra rules ran in ``signoff run ... --only drc`` runs of their own, with the
 patience raised eightfold, since two of their parts run flat on one thread for about four
@@ -100,11 +176,7 @@ hours each on this die:
 Views handed over
 -----------------
 
-``make handoff`` writes two sets, ``build/handoff/closed`` for the block as closed and
-``build/handoff/eco`` for the block after the kit update (doc/eco.rst). A chip built
-with the updated kit must take the ECO set, whose Liberty models were timed with the
-updated cell Liberty and extraction rules. Both sets have the same outline, pins, SRAM
-places and grid.
+``make handoff`` writes ``build/handoff/closed`` and ``build/handoff/eco``.
 
 .. list-table::
    :header-rows: 1
@@ -114,16 +186,26 @@ places and grid.
    * - ``waitara_sps.gds``
      - the block's layout, with the kit's cells and SRAMs
    * - ``waitara_sps.lef``
-     - abstract: outline, pins, and every routing layer in use blocked over the die
+     - abstract of the L: outline, pins and obstructions as described above
    * - ``waitara_sps_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing models at the three corners
+   * - ``waitara_sps_rc_max.spef``, ``_rc_nominal.spef``, ``_rc_min.spef``
+     - parasitics of the routed block at each RC corner
    * - ``waitara_sps.v``
      - the routed netlist, without fill
-   * - ``waitara_sps.spef``
-     - parasitics extracted from the routed layout at nominal RC
-   * - ``*.sdc``
-     - the constraints of both modes, as committed
-   * - ``reports/``
-     - the sign-off report, timing reports of every mode and corner, and the IR-drop
-       results of the last whole sign-off run
-
+   * - ``func.sdc``, ``shift.sdc``
+     - the constraints of both modes, as committed, with the files they source
+       (``environment.sdc``, ``ports.sdc``, ``crossings.sdc``). They time the block alone,
+       read from the repository's root with the sign-off command's SDC helper for the port
+       budgets. The chip times the block through the Liberty models.
+   * - ``reports/summary.txt``
+     - the level's release run: its verdict lines, and the DRC, LVS and IR-drop results
+   * - ``reports/worst_paths.rst``, ``reports/timing/``
+     - worst setup and hold path of each mode and corner, and the run's timing reports
+   * - ``reports/ir/``, ``reports/report.json``
+     - IR drop of each rail, and the run's whole report
+   * - ``reports/model_ports.rst``
+     - the models' port timing against the block's
+   * - ``eco_changes.tsv``, ``eco_changes_counts.txt``
+     - ECO set only: every changed instance with its old and new cell, and the counts by
+       kind

@@ -150,3 +150,13 @@ later runs are held within 2% of them.
      -
      -
      - worst_paths.rst
+   * - hand-off views of both levels: LEF of the L, SPEF and models per RC corner, models against the block
+     - 23c717d (flow b8a4385, ECO 845b86a)
+     - ``make handoff`` on the release runs' layouts
+     - as above
+     -
+     - models within 0.027 ns (setup) and 0.006 ns (hold) of the derated block at the inputs
+     -
+     -
+     -
+     - handoff_views.rst
