@@ -160,3 +160,13 @@ later runs are held within 2% of them.
      -
      -
      - handoff_views.rst
+   * - ``signoff run ... --only drc`` of the whole deck with the extra rules, each GDS
+     - 293f69e (flow b8a4385, ECO 845b86a)
+     - DRC only, PASS on both (862 rules)
+     -
+     -
+     -
+     -
+     - 0 markers on both GDS
+     -
+     - drc_extra.rst
