@@ -119,7 +119,7 @@ closed block, the updated Liberty and extraction rules at each corner, and a ``[
 table that holds pins, pin order, outline, clock trees and the TopMetal1 grid to the
 closed block's final DEF. ``signoff run signoff/waitara_sps_eco.toml --release`` ends in
 SIGNOFF PASS, 31 checks passed, in the run that ``make signoff`` made from a clean
-checkout (runs/release_second.rst). Its DRC is the kit's main rule deck, with no marker.
+checkout (runs/release_1_0.rst). Its DRC is the kit's main rule deck, with no marker.
 The kit's extra rules are left out of a release of this size. A run of the whole deck
 on its own, 862 rules, ended with no marker on the ECO's GDS (runs/drc_extra.rst).
 

@@ -103,11 +103,11 @@ join them to every TopMetal1 strap of the same net that they cross.
 The block's static IR drop was analysed with its supply fed at exactly those crossings
 (1,067 points on VDD and 1,054 on VSS, written by ``scripts/power_sources.py``). The
 worst drop is 0.089% on VDD and 0.082% on VSS for the closed block at 79.9 mW, and 0.074%
-on VDD and 0.083% on VSS for the ECO at 81.6 mW (runs/release_second.rst). The drop in the chip's TopMetal2 grid, bumps and
-package adds to the block's, so the chip may take at most 2.9% of the 3% per-rail budget
-for its own share, measured at the crossing points. A coarser TopMetal2 pitch moves the
-feed points apart and raises the block's share, which would then have to be analysed
-again.
+on VDD and 0.083% on VSS for the ECO at 81.6 mW (runs/release_1_0.rst). The drop in the
+chip's TopMetal2 grid, bumps and package adds to the block's, so the chip may take at
+most 2.9% of the 3% per-rail budget for its own share, measured at the crossing points. A
+coarser TopMetal2 pitch moves the feed points apart and raises the block's share, which
+would then have to be analysed again.
 
 Timing views
 ------------
@@ -151,7 +151,7 @@ Sign-off state and DRC
 
 Both sets are signed off: ``signoff run signoff/waitara_sps.toml --release`` and
 ``signoff run signoff/waitara_sps_eco.toml --release`` each end in SIGNOFF PASS on the
-layouts that ``make`` builds (runs/release_second.rst).
+layouts that ``make`` builds (runs/release_1_0.rst).
 
 The DRC of those release runs is the kit's main KLayout rule deck (its front-end,
 back-end and well parts) on the whole GDS, with no marker. The SRAMs are the kit's black

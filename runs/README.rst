@@ -170,3 +170,13 @@ later runs are held within 2% of them.
      - 0 markers on both GDS
      -
      - drc_extra.rst
+   * - release 1.0: ``make signoff`` from a clean checkout, with the new hand-off
+     - 780a4c1 (flow b8a4385, ECO 845b86a)
+     - SIGNOFF PASS on both levels, ``--release``; both hand-off sets, LEF check passing
+     - +0.780; ECO +0.533
+     - 0.00
+     - +0.043; ECO +0.050
+     - 2 gcell edges over the derated capacity (ECO 1), all with free tracks
+     - main rules 0 markers on both; extra rules not run (a release)
+     - 6.50; ECO 6.70 (cells and SRAMs)
+     - release_1_0.rst
