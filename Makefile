@@ -24,7 +24,8 @@ export RESULTS_DIR := $(RESULTS)
 export REPORTS_DIR := $(REPORTS)
 export NETLIST
 
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILES)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/kit_vias.tcl scripts/extract_routed.tcl \
+               tools/layout_options.tcl $(SDC_FILES)
 
 include tools/tools.mk
 -include murphi/model.mk
@@ -49,7 +50,7 @@ $(NETLIST): $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 floorplan: $(RESULTS)/floorplan.odb
 place: $(RESULTS)/detail_place.odb
 cts: $(RESULTS)/cts.odb
-route: $(RESULTS)/detail_route.odb
+route: $(RESULTS)/route_hold.odb
 finish: $(RESULTS)/final.def
 gds: $(RESULTS)/final.gds
 layout: gds
@@ -63,7 +64,8 @@ $(RESULTS)/detail_place.odb: $(RESULTS)/scan_stitch.odb flow/detail_place.tcl $(
 $(RESULTS)/cts.odb: $(RESULTS)/detail_place.odb flow/cts.tcl $(FLOW_COMMON)
 $(RESULTS)/global_route.odb: $(RESULTS)/cts.odb flow/global_route.tcl $(FLOW_COMMON)
 $(RESULTS)/detail_route.odb: $(RESULTS)/global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
-$(RESULTS)/final.odb: $(RESULTS)/detail_route.odb flow/finish.tcl $(FLOW_COMMON)
+$(RESULTS)/route_hold.odb: $(RESULTS)/detail_route.odb flow/route_hold.tcl $(FLOW_COMMON)
+$(RESULTS)/final.odb: $(RESULTS)/route_hold.odb flow/finish.tcl $(FLOW_COMMON)
 
 $(RESULTS)/final.odb:
 	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
@@ -106,7 +108,7 @@ ECO_FLOW := flow/eco_common.tcl flow/eco_settings.tcl $(FLOW_COMMON)
 ECO_ENV = RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) KIT_UPDATE=$(KIT_UPDATE) \
           ECO_START=$(RESULTS)/final.odb
 
-.PHONY: kit-update eco eco-cells eco-route eco-finish eco-changes eco-changes-fails
+.PHONY: kit-update eco eco-cells eco-route eco-route-hold eco-finish eco-changes eco-changes-fails
 
 kit-update: $(KIT_UPDATE)/setRC.tcl
 
@@ -123,12 +125,14 @@ $(ECO_NETLIST): $(NETLIST) scripts/eco_netlist.py flow/eco_settings.tcl
 
 eco-cells: $(ECO_RESULTS)/eco_cells.odb
 eco-route: $(ECO_RESULTS)/eco_route.odb
+eco-route-hold: $(ECO_RESULTS)/eco_route_hold.odb
 eco-finish: $(ECO_RESULTS)/final.def
 eco: $(ECO_RESULTS)/final.gds $(ECO_REPORTS)/eco_changes.tsv $(ECO_NETLIST)
 
 $(ECO_RESULTS)/eco_cells.odb: $(RESULTS)/final.odb $(KIT_UPDATE)/setRC.tcl flow/eco_cells.tcl $(ECO_FLOW)
 $(ECO_RESULTS)/eco_route.odb: $(ECO_RESULTS)/eco_cells.odb flow/eco_route.tcl $(ECO_FLOW)
-$(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/eco_route.odb flow/eco_finish.tcl $(ECO_FLOW)
+$(ECO_RESULTS)/eco_route_hold.odb: $(ECO_RESULTS)/eco_route.odb flow/eco_route_hold.tcl $(ECO_FLOW)
+$(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/eco_route_hold.odb flow/eco_finish.tcl $(ECO_FLOW)
 
 $(ECO_RESULTS)/%.odb:
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
@@ -158,7 +162,7 @@ eco-changes-fails: $(KIT_UPDATE)/setRC.tcl
 	$(call expect_fault,$(ECO_CHANGES) --start tests/cases/eco_start_cells.tsv --final tests/cases/eco_final_banned.tsv,SRAM u_ram is moved)
 
 # own checks of the ECO database, as for the closed block
-$(ECO_REPORTS)/clock_arrivals_%.tsv: $(ECO_RESULTS)/final.odb scripts/clock_arrivals.tcl flow/kit_vias.tcl
+$(ECO_REPORTS)/clock_arrivals_%.tsv: $(ECO_RESULTS)/final.def scripts/clock_arrivals.tcl scripts/extract_routed.tcl
 	$(ECO_ENV) CORNER=$* ARRIVALS=$@ $(LAYOUT) scripts/clock_arrivals.tcl > $(ECO_LOGS)/clock_arrivals_$*.log 2>&1
 
 .PHONY: eco-own-checks
@@ -297,7 +301,7 @@ CHECK_LAYERS := python3 scripts/check_gds_layers.py --top $(DESIGN)
 
 own-checks: check-clocks check-hold-buffers check-gds-layers
 
-$(REPORTS)/clock_arrivals_%.tsv: $(RESULTS)/final.odb scripts/clock_arrivals.tcl flow/kit_vias.tcl
+$(REPORTS)/clock_arrivals_%.tsv: $(RESULTS)/final.def scripts/clock_arrivals.tcl scripts/extract_routed.tcl
 	CORNER=$* ARRIVALS=$@ $(LAYOUT) scripts/clock_arrivals.tcl > $(LOGS)/clock_arrivals_$*.log 2>&1
 
 check-clocks: $(REPORTS)/clock_arrivals_slow.tsv $(REPORTS)/clock_arrivals_typ.tsv $(REPORTS)/clock_arrivals_fast.tsv

@@ -496,3 +496,21 @@ chain ends on a synchronizer's first stage. In shift mode ``scan_en`` and ``scan
 are 1, the reset synchronizers are bypassed, the SRAM enables are held off, and the
 clock gates are open through their test enable. The scan ports are gated by
 ``scan_mode``, so in mission mode they carry no timing path across the die.
+
+Layout timing
+-------------
+
+The layout stages estimate wires with the platform's fitted layer RC and the kit's via
+resistance from the technology LEF (20 ohms a cut on Via1 to Via4, 4.0 on TopVia1 and
+2.2 on TopVia2). Once the block is routed, each stage times the same parasitics as
+sign-off: OpenROAD extracts the DEF at nominal RC, and the slow and fast corners take
+that extraction with its capacitance times 1.12 and 0.88. The routed figures of the flow
+then follow sign-off's to within a few picoseconds (runs/routed_parasitics.rst).
+
+Setup is repaired to 0.1 ns after placement and the tree and to 0.05 ns at global route.
+Hold is repaired to 0.1 ns after the tree and at global route, on estimates. These read
+the paths into the SRAMs' data inputs up to 0.3 ns slower than the extraction does, so
+after routing the descriptor SRAMs' ``A_DIN`` pins held only about 0.04 ns. A last
+hold repair on the extracted routes therefore brings every end to 0.11 ns, the margin
+plus 10 ps for the rest of the difference to sign-off, and routes only the nets of the
+changed cells again. The ECO ends with the same repair.

@@ -2,6 +2,10 @@
 
 source flow/settings.tcl
 
+# options that only the layout tool in use takes
+set routed_hold_options {}
+if {[file exists tools/layout_options.tcl]} { source tools/layout_options.tcl }
+
 set results_dir $::env(RESULTS_DIR)
 set reports_dir $::env(REPORTS_DIR)
 file mkdir $results_dir $reports_dir
@@ -31,8 +35,46 @@ proc load_stage {previous corners} {
     read_libraries $corners
     read_db $::results_dir/$previous.odb
     source $::platform_dir/setRC.tcl
+    source flow/kit_vias.tcl
     set_dont_use $::dont_use_cells
     read_modes
+}
+
+# Routed parasitics at nominal RC, extracted by OpenROAD from a DEF as sign-off extracts
+# them. The layout tool's own extraction reads about 4% more capacitance from the same
+# rules, which cost the ECO's longest counter path 0.2 ns.
+proc extract_routed {rules def spef} {
+    file delete $spef
+    exec env DEF=$def RULES=$rules SPEF=$spef {*}$::extraction_command scripts/extract_routed.tcl \
+        > $spef.log 2>@1
+    if {![file exists $spef]} { fail "extraction wrote no $spef (see $spef.log)" }
+}
+
+# Routed parasitics as sign-off takes them: one extraction at nominal RC, scaled to each
+# corner's RC and read back into that corner's scenes.
+proc read_routed_parasitics {rules name} {
+    set def $::results_dir/${name}_extract.def
+    write_def $def
+    set nominal $::results_dir/${name}_nominal.spef
+    extract_routed $rules $def $nominal
+    file delete $def
+    foreach corner $::timing_corners {
+        set spef $::results_dir/${name}_rc_[lindex $::rc_corner($corner) 0].spef
+        scale_spef $nominal $corner $spef
+        foreach mode [mode_names] {
+            read_spef -corner ${mode}_$corner $spef
+        }
+    }
+}
+
+# a nominal SPEF at one corner's RC
+proc scale_spef {nominal corner spef} {
+    lassign $::rc_corner($corner) rc factor
+    if {$rc eq "nominal"} {
+        file copy -force $nominal $spef
+    } else {
+        exec python3 scripts/spef_scale.py $nominal --factor $factor --corner $rc --out $spef
+    }
 }
 
 proc save_stage {name {with_def 0}} {
@@ -254,6 +296,147 @@ proc connect_supplies {} {
     add_global_connection -net VSS -pin_pattern {^VSS$} -ground
     add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
     global_connect
+}
+
+# cells: master and location by instance name
+proc write_cells {file} {
+    set stream [open $file w]
+    foreach inst [[ord::get_db_block] getInsts] {
+        lassign [$inst getLocation] x y
+        puts $stream "[$inst getName]\t[[$inst getMaster] getName]\t$x\t$y"
+    }
+    close $stream
+}
+
+proc read_cells {file} {
+    set cells [dict create]
+    set stream [open $file]
+    while {[gets $stream line] >= 0} {
+        lassign [split $line \t] name master x y
+        dict set cells $name [list $master $x $y]
+    }
+    close $stream
+    return $cells
+}
+
+# instances that are new, or have another master or place than at the start
+proc changed_insts {start} {
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+        lassign [$inst getLocation] x y
+        if {![dict exists $start $name] || [dict get $start $name] ne [list [[$inst getMaster] getName] $x $y]} {
+            lappend changed $inst
+        }
+    }
+    return $changed
+}
+
+# Only the given cells move while they are legalized: the rest is locked meanwhile.
+proc legalize_only {insts} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    foreach inst $insts { $inst setPlacementStatus PLACED }
+    detailed_placement -max_displacement $::legalize_displacement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
+# Detailed wires of every signal net on a changed cell go, so the router connects the
+# cell's pins where they now are. Supply nets keep their special wiring.
+proc destroy_changed_wires {insts} {
+    set nets [dict create]
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    set destroyed 0
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "nets unrouted for the router: $destroyed of [dict size $nets] on changed cells"
+}
+
+# Hold repair on routed wires, timed on their extraction: new cells are legalized around
+# the locked rest, and only the nets on changed cells are routed again.
+proc repair_routed_hold {rules name} {
+    read_routed_parasitics $rules ${name}_start
+    write_cells $::reports_dir/${name}_start_cells.tsv
+    set start [read_cells $::reports_dir/${name}_start_cells.tsv]
+
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $::route_hold_margin {*}$::routed_hold_options
+    legalize_only [changed_insts $start]
+    global_route -end_incremental -congestion_report_file $::reports_dir/${name}_congestion.rpt
+    set changed [changed_insts $start]
+    puts "cells added or moved by hold repair: [llength $changed]"
+    destroy_changed_wires $changed
+
+    set drc_report $::reports_dir/${name}_drc.rpt
+    file delete $drc_report
+    detailed_route -output_drc $drc_report -droute_end_iter $::route_iterations -verbose 1
+    return [count_router_violations $drc_report]
+}
+
+# worst setup and hold slack of each mode and corner, one line each
+proc write_slack_table {name} {
+    set stream [open $::reports_dir/${name}_slack.tsv w]
+    puts $stream "mode\tcorner\tsetup_ns\thold_ns"
+    foreach mode [mode_names] {
+        foreach corner $::timing_corners {
+            set slack {}
+            foreach side {max min} {
+                set worst INF
+                foreach path [find_timing_paths -scenes ${mode}_$corner -path_delay $side -group_path_count 1] {
+                    set worst [expr {min($worst, [$path slack] * 1e9)}]
+                }
+                lappend slack [format %.3f $worst]
+            }
+            puts $stream "$mode\t$corner\t[join $slack \t]"
+        }
+    }
+    close $stream
+}
+
+# Violations in the router's report. The router takes the notch of the L as an obstruction,
+# so each port on the notch's two edges reads as a short to it where the pin abuts the
+# edge. Those markers are counted apart, since sign-off's checker does not raise them.
+proc count_router_violations {report} {
+    if {![file exists $report]} { fail "the router wrote no report of its violations" }
+    set stream [open $report]
+    set entries [lrange [split [regsub -all -line {^\s*violation type} [read $stream] "\x01&"] \x01] 1 end]
+    close $stream
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set notch_x [ord::dbu_to_microns [expr {[$die xMax] / 2}]]
+    set notch_y [ord::dbu_to_microns [expr {[$die yMax] / 2}]]
+    set violations 0
+    set at_notch 0
+    foreach entry $entries {
+        set port_short [regexp {srcs: net:(\S+) obstruction:\s*$} [lindex [split $entry \n] 1] -> net]
+        if {$port_short && [$block findBTerm $net] ne "NULL"
+            && [regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $entry -> x0 y0 x1 y1]
+            && ((abs($x0 - $notch_x) < 0.01 && abs($x1 - $notch_x) < 0.01 && $y0 >= $notch_y)
+                || (abs($y0 - $notch_y) < 0.01 && abs($y1 - $notch_y) < 0.01 && $x0 >= $notch_x))} {
+            incr at_notch
+        } else {
+            incr violations
+        }
+    }
+    puts "router violations: $violations, and $at_notch ports abutting the notch"
+    return $violations
 }
 
 proc report_stage {name} {

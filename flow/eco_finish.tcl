@@ -1,7 +1,7 @@
 # Kit update ECO: fill, checks, the final database and the list of changed cells
 
 source flow/eco_common.tcl
-load_eco_stage $results_dir/eco_route.odb
+load_eco_stage $results_dir/eco_route_hold.odb
 
 filler_placement $fill_cells
 connect_supplies

@@ -37,6 +37,3 @@ set resize_rules {
     sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1
     sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 }
-
-# legalizing the new cells around locked neighbours, in um
-set eco_max_displacement {200 40}

@@ -4,7 +4,7 @@ source flow/common.tcl
 
 # The trees are built: the constraints propagate the clocks and count port budgets from them.
 set ::clock_tree_built 1
-load_stage detail_route $tree_corners
+load_stage route_hold $tree_corners
 
 filler_placement $fill_cells
 connect_supplies

@@ -7,6 +7,7 @@ read_libraries $place_corners
 read_verilog $::env(NETLIST)
 link_design $design
 source $platform_dir/setRC.tcl
+source flow/kit_vias.tcl
 set_dont_use $dont_use_cells
 read_modes
 check_constraints

@@ -25,25 +25,13 @@ set modes {func constraints/func.sdc}
 read_modes
 
 # RC corner
-# The extraction rules are nominal only. As in sign-off, the slow corner is timed with
-# maximum RC and the fast corner with minimum RC, each the nominal capacitance times 1.12
-# and 0.88 with the resistance as extracted.
-array set rc_corner {slow {max 1.12} typ {nominal 1.0} fast {min 0.88}}
-lassign $rc_corner($corner) rc factor
-set spef $views_dir/${design}_rc_$rc.spef
-
-source flow/kit_vias.tcl
-extract_parasitics -ext_model_file $rcx_rules
-if {$rc eq "nominal"} {
-    write_spef $spef
-} else {
-    write_spef $views_dir/work/${design}_nominal_$corner.spef
-    exec python3 scripts/spef_scale.py $views_dir/work/${design}_nominal_$corner.spef \
-        --factor $factor --corner $rc --out $spef
-    file delete $views_dir/work/${design}_nominal_$corner.spef
-}
-
-# The extraction reaches the timer only through a SPEF that is read back.
+# As in sign-off, the slow corner is timed with maximum RC and the fast corner with minimum
+# RC (settings.tcl), from the same extraction of the final DEF.
+set spef $views_dir/${design}_rc_[lindex $rc_corner($corner) 0].spef
+set nominal $views_dir/work/${design}_nominal_$corner.spef
+extract_routed $rcx_rules $results_dir/final.def $nominal
+scale_spef $nominal $corner $spef
+file delete $nominal
 read_spef $spef
 
 write_timing_model -scene func_$corner -library_name ${design}_$corner $views_dir/${design}_$corner.lib

@@ -23,6 +23,14 @@ set place_corners {slow}
 set tree_corners {slow fast}
 set modes {func constraints/func.sdc shift constraints/shift.sdc}
 
+# RC corners of routed timing
+# The extraction rules are nominal only. As in sign-off, the slow corner takes maximum RC
+# and the fast corner minimum RC, the nominal capacitance times 1.12 and 0.88.
+set rc_corner(slow) {max 1.12}
+set rc_corner(typ) {nominal 1.0}
+set rc_corner(fast) {min 0.88}
+set extraction_command {openroad -no_splash -threads 1 -exit}
+
 # Repair may not add clock gates, latches, bus keepers, three-state or antenna cells, and
 # fill cells come only with the filler step.
 set dont_use_cells {
@@ -130,7 +138,18 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 
 # detailed route
+# Routed timing is reported at each of sign-off's three corners.
 set route_iterations 64
+set route_corners {slow typ fast}
+
+# repair on routed wires
+# Hold is repaired once more on the extracted wires. The estimates before routing read the
+# SRAM input paths up to 0.3 ns slower than the extraction, so global route's hold repair
+# left those pins near 0.04 ns. The margin is the hold margin plus 10 ps for the
+# difference between this extraction and sign-off's. New cells are legalized around
+# locked neighbours (displacement in um).
+set route_hold_margin 0.11
+set legalize_displacement {200 40}
 
 # finish
 # Plain fill only: the kit's decap cells break rule M1.b.

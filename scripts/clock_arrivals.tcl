@@ -16,7 +16,12 @@ source $layer_rc_file
 set modes {func constraints/func.sdc}
 read_modes
 source flow/kit_vias.tcl
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+set nominal $reports_dir/clock_arrivals_nominal_$corner.spef
+set spef $reports_dir/clock_arrivals_$corner.spef
+extract_routed $rcx_rules $results_dir/final.def $nominal
+scale_spef $nominal $corner $spef
+read_spef $spef
+file delete $nominal $spef
 
 # The SRAMs' read data registers sit in the same wrapper as the macro.
 proc sink_kind {inst} {
