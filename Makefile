@@ -174,8 +174,8 @@ eco-own-checks: $(ECO_REPORTS)/clock_arrivals_slow.tsv $(ECO_REPORTS)/clock_arri
 	exit $$status
 
 # hand-off views of the closed block and of the ECO: GDS, LEF abstract of the L, Liberty
-# models and SPEF at each corner, netlist and the constraints, each corner in a session of its
-# own
+# models and SPEF at each corner, netlist and the standalone constraints, each corner in a
+# session of its own
 HANDOFF ?= build/handoff
 CORNER_NAMES := slow typ fast
 STA ?= sta
@@ -183,6 +183,31 @@ TECH_LEF := $(PLATFORM_VIEWS)/lef/sg13g2_tech.lef
 LEF_LAYERS := --free-layer TopMetal2
 CHECK_LEF = python3 scripts/check_lef.py --tech $(TECH_LEF) $(LEF_LAYERS) \
             $(foreach layer,Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1,--cover-layer $(layer))
+
+# Each mode's SDC for the set, with every file it sources inlined and the port budgets'
+# reference pins as the sign-off command's helper picks them on the set's SPEF: once in a
+# session of all three corners, whose pins the SDC takes, and once for each corner alone,
+# as sign-off times. Four sessions at a time.
+# $(call handoff_sdc,RESULTS,OUT,ENV)
+define handoff_sdc
+	rm -f $(2)/*.sdc $(2)/work/arrivals_*
+	for wave in "func:slow_typ_fast shift:slow_typ_fast func:slow func:typ" "func:fast shift:slow shift:typ shift:fast"; do \
+	    jobs=""; \
+	    for session in $$wave; do \
+	        mode=$${session%%:*}; corners=$${session#*:}; name=$${mode}_$$corners; \
+	        $(3) VIEWS_DIR=$(2) MODE=$$mode CORNERS="$${corners//_/ }" OUT=$(2)/work/arrivals_$$name.tsv \
+	            $(STA) -no_splash -exit scripts/handoff_sdc.tcl > $(2)/work/arrivals_$$name.log 2>&1 & \
+	        jobs="$$jobs $$!:$$name"; \
+	    done; \
+	    for job in $$jobs; do \
+	        wait $${job%%:*} || { tail -20 $(2)/work/arrivals_$${job#*:}.log; exit 1; }; \
+	    done; \
+	done
+	for mode in func shift; do \
+	    python3 scripts/handoff_sdc.py --mode $$mode --arrivals $(2)/work/arrivals_$${mode}_*.tsv \
+	        --layout $(1)/final.def --set $(notdir $(2)) --out $(2)/$$mode.sdc || exit 1; \
+	done
+endef
 
 # $(call handoff_views,RESULTS,OUT,ENV)
 define handoff_views
@@ -196,7 +221,7 @@ define handoff_views
 	$(CHECK_LEF) --lef $(2)/$(DESIGN).lef --def $(1)/final.def
 	$(call expect_fault,$(CHECK_LEF) --lef $(2)/work/$(DESIGN)_bounding_box.lef --def $(1)/final.def,enters the notch)
 	cp $(1)/final.gds $(2)/$(DESIGN).gds
-	cp constraints/*.sdc $(2)/
+	$(call handoff_sdc,$(1),$(2),$(3))
 endef
 
 # Each model against the block's own port timing at its corner: the routed netlist on the
