@@ -184,6 +184,18 @@ LEF_LAYERS := --free-layer TopMetal2
 CHECK_LEF = python3 scripts/check_lef.py --tech $(TECH_LEF) $(LEF_LAYERS) \
             $(foreach layer,Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1,--cover-layer $(layer))
 
+# Liberty of the kit at each corner, for timing the block itself
+CELL_CORNER_slow := slow_1p08V_125C
+CELL_CORNER_typ := typ_1p20V_25C
+CELL_CORNER_fast := fast_1p32V_m40C
+SRAM_CORNER_slow := slow_1p08V_125C
+SRAM_CORNER_typ := typ_1p20V_25C
+SRAM_CORNER_fast := fast_1p32V_m55C
+
+# $(call kit_libs,CELL_LIB_DIR)
+kit_libs = $(foreach corner,$(CORNER_NAMES),--liberty $(corner)=$(1)/sg13g2_stdcell_$(CELL_CORNER_$(corner)).lib \
+           $(foreach master,$(MACRO_MASTERS),--liberty $(corner)=$(PLATFORM_VIEWS)/lib/$(master)_$(SRAM_CORNER_$(corner)).lib))
+
 # Each mode's SDC for the set, with every file it sources inlined and the port budgets'
 # reference pins as the sign-off command's helper picks them on the set's SPEF: once in a
 # session of all three corners, whose pins the SDC takes, and once for each corner alone,
@@ -209,7 +221,21 @@ define handoff_sdc
 	done
 endef
 
-# $(call handoff_views,RESULTS,OUT,ENV)
+# Both modes read alone in a plain timer, at each corner, on a copy of the set's files. The
+# same check must fail on the committed func.sdc, which sources the rest.
+CHECK_HANDOFF_SDC = python3 scripts/check_handoff_sdc.py --sta $(STA) --jobs 3
+
+# $(call check_handoff_sdc,OUT,CELL_LIB_DIR)
+define check_handoff_sdc
+	$(CHECK_HANDOFF_SDC) $(call kit_libs,$(2)) $(1)
+	rm -rf $(1)/work/committed_sdc && mkdir -p $(1)/work/committed_sdc
+	ln -s $$(realpath $(1))/$(DESIGN).v $$(realpath $(1))/$(DESIGN)_rc_max.spef $(1)/work/committed_sdc/
+	cp constraints/func.sdc $(1)/work/committed_sdc/
+	$(call expect_fault,$(CHECK_HANDOFF_SDC) $(1)/work/committed_sdc --corners slow --modes func \
+	    $(call kit_libs,$(2)),refused: source constraints/environment.sdc)
+endef
+
+# $(call handoff_views,RESULTS,OUT,ENV,CELL_LIB_DIR)
 define handoff_views
 	@mkdir -p $(2)/work $(2)/reports
 	for corner in $(CORNER_NAMES); do \
@@ -222,6 +248,7 @@ define handoff_views
 	$(call expect_fault,$(CHECK_LEF) --lef $(2)/work/$(DESIGN)_bounding_box.lef --def $(1)/final.def,enters the notch)
 	cp $(1)/final.gds $(2)/$(DESIGN).gds
 	$(call handoff_sdc,$(1),$(2),$(3))
+	$(call check_handoff_sdc,$(2),$(4))
 endef
 
 # Each model against the block's own port timing at its corner: the routed netlist on the
@@ -267,10 +294,10 @@ handoff-reports:
 	grep -v '^#' $(ECO_REPORTS)/eco_changes.tsv | cut -f4 | sort | uniq -c > $(HANDOFF)/eco/eco_changes_counts.txt
 
 handoff-closed: $(RESULTS)/final.gds
-	$(call handoff_views,$(RESULTS),$(HANDOFF)/closed,)
+	$(call handoff_views,$(RESULTS),$(HANDOFF)/closed,,$(PLATFORM_VIEWS)/lib)
 
 handoff-eco: $(ECO_RESULTS)/final.gds
-	$(call handoff_views,$(ECO_RESULTS),$(HANDOFF)/eco,$(ECO_ENV))
+	$(call handoff_views,$(ECO_RESULTS),$(HANDOFF)/eco,$(ECO_ENV),$(KIT_UPDATE)/lib)
 
 # design review cases: each covering bench run must fail on the plan's old behaviour,
 # put back into a copy of the RTL by a patch (about 20 minutes, outside CI)
