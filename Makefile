@@ -252,7 +252,13 @@ define handoff_views
 endef
 
 # Each model against the block's own port timing at its corner: the routed netlist on the
-# release run's parasitics, with and without the sign-off derates.
+# release run's parasitics, with and without the sign-off derates. Every port's setup and
+# hold must follow the derated block, and its clock to output the plain block, to within
+# MODEL_TOLERANCE ns (Integration notes, Timing views). The same comparison must fail
+# with one output of the slow model moved by twice the tolerance.
+MODEL_TOLERANCE ?= 0.06
+MODEL_COMPARE = python3 scripts/model_compare.py --tolerance $(MODEL_TOLERANCE)
+
 # $(call model_ports,OUT,ENV,RUN)
 define model_ports
 	for pair in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
@@ -267,7 +273,11 @@ define model_ports
 	        wait $${job%%:*} || { tail -20 $(1)/work/ports_$${job#*:}_$$corner.log; exit 1; }; \
 	    done; \
 	done
-	python3 scripts/model_compare.py $(1)/work/ports_*.tsv --set $(notdir $(1)) --rst $(1)/reports/model_ports.rst
+	$(MODEL_COMPARE) $(1)/work/ports_*.tsv --set $(notdir $(1)) --rst $(1)/reports/model_ports.rst
+	python3 tests/cases/model_offset.py --tsv $(1)/work/ports_model_slow.tsv --port out_valid \
+	    --check clock_to_output_max --tolerance $(MODEL_TOLERANCE) --out $(1)/work/planted/ports_model_slow.tsv
+	$(call expect_fault,$(MODEL_COMPARE) $$(ls $(1)/work/ports_*.tsv | grep -v ports_model_slow.tsv) \
+	    $(1)/work/planted/ports_model_slow.tsv --set $(notdir $(1)),slow: out_valid clock_to_output_max)
 endef
 
 .PHONY: handoff handoff-closed handoff-eco handoff-reports
