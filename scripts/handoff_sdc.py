@@ -124,7 +124,8 @@ def expand(path, root, pins, block, values, seen, labelled=False):
                 lines += block
                 block = None
             else:
-                # An included file's title line is left out where the source line has a label of its own.
+                # An included file's title line is left out where the source line has a
+                # label of its own.
                 last = next((entry for entry in reversed(lines) if entry.strip()), "")
                 inner, block = expand(target, root, pins, block, values, seen, last.startswith("#"))
                 lines += inner

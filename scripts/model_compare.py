@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the port timing of the block with that of its Liberty model, corner by corner."""
+"""Check each Liberty model's port timing against the block's, port by port and corner by corner."""
 
 import argparse
 import csv
