@@ -79,7 +79,9 @@ Clocks and port budgets
 The three clocks are asynchronous to each other, and the block holds every crossing
 inside itself. Port budgets count from the mean arrival of the block's own clock tree,
 so the chip's clock for the decapsulator should be balanced to that arrival. The Liberty
-models give it as part of their arcs.
+models give it as part of their arcs. In the set's SDC each budget names one register
+clock pin as its reference, which lies within 1 ps of that mean at every corner (see
+Constraints below).
 
 Resets and test
 ---------------
@@ -135,16 +137,56 @@ only, so the slow corner uses their capacitance times 1.12 and the fast corner t
 
 The models are written from constraints without driving cells, so no driver is counted
 into their arcs. Every extraction takes the kit's via resistance, as sign-off does.
+
 ``make handoff`` times every port of the routed block, on the release run's parasitics,
-and of each model under the same plain constraints, and writes the comparison to
-``reports/model_ports.rst`` (runs/handoff_views.rst). The setup and hold checks of the
-inputs follow the block with sign-off's 5% derates, the model being at most 0.027 ns
-looser on setup and 0.006 ns on hold. The clock-to-output arcs carry no derate, so the
+and of each model under the same plain constraints, and checks the models port by port
+(``scripts/model_compare.py``, with its table in ``reports/model_ports.rst``). At every
+port and corner a model's setup and hold checks must follow the block timed with
+sign-off's 5% derates, and its clock-to-output delays the block timed without derates,
+each to within 0.06 ns (``MODEL_TOLERANCE``). Otherwise the hand-off stops and lists
+every port, check and corner that is off. The check is seen to fail on a copy of the
+slow model's figures with ``out_valid`` moved by twice the tolerance.
+
+The derates are split that way because a chip timer's ``set_timing_derate -cell_delay``
+scales an instance's delay arcs but not its check arcs. The models therefore carry the
+block's derates in their setup and hold arcs and none in their clock-to-output arcs. The
 chip must apply its own 5% cell derate to the block's instance, as it does to its own
-cells, to time the outputs as sign-off did. Without it the output arcs are up to 0.24 ns
-optimistic at the slow corner. The models leave out path exceptions given with
-``-through`` or ``-to`` (the crossing and reset bounds), which can only make them tighter
-than the block.
+cells, to time the outputs as sign-off did. With 1.05 on the late arcs and 0.95 on the
+early ones the model's outputs come within 0.048 ns of the derated block (slow corner,
+0.047 ns closed), and without it they are up to 0.24 ns optimistic there.
+
+The tolerance has to hold the difference between two extractions, since the models are
+timed on the hand-off's SPEF and the block on sign-off's. That difference is up to
+0.041 ns at a port (run record *Hand-off views of the L, per RC corner*), and the largest
+difference that the check measured on the release layouts is 0.045 ns (``out_data[120]``,
+clock to output at the slow corner, on both sets). A model that carried the derates on
+its outputs, or lost them on its checks, would be off by at least 0.077 ns at some port
+at every corner (the outputs at the fast corner are the closest case), so 0.06 ns still
+catches either. Lost derates on the ``rx_a_*`` and ``rx_b_*`` checks alone could pass at
+some corners, since the derates move those checks by only 0.018 to 0.071 ns. These
+figures come from the run record *Standalone hand-off SDC and the model check*.
+
+The models leave out path exceptions given with ``-through`` or ``-to`` (the crossing and
+reset bounds), which can only make them tighter than the block.
+
+Constraints
+-----------
+
+Each set's ``func.sdc`` and ``shift.sdc`` are written for that set from the committed
+constraints, which stay the sign-off source (``scripts/handoff_sdc.py``). Every file
+that they source is inlined, the clocks are propagated, and each port budget names its
+clock's reference pin, so that a timer reads them with the set's netlist, the kit's
+Liberty and the set's SPEF alone. The pin is the one that sign-off's SDC helper picks on
+the set's own SPEF in a session of all three corners: the register clock pin nearest the
+clock's mean arrival at every corner. The file's comments give the mean and the pin's
+offset at each corner, and the pins that a session of one corner, as sign-off times,
+takes instead. On the release layouts every offset is under 1 ps.
+
+``make handoff`` then reads both modes in a plain OpenSTA session at each corner, on
+copies of the set's files in a scratch folder (``scripts/check_handoff_sdc.py``). It
+stops on a ``source``, an unknown command, a Tcl error, a warning while the SDC is read,
+an object not found, or an unclean ``check_setup``. The committed ``func.sdc`` must fail
+this check on its first ``source``.
 
 Sign-off state and DRC
 ----------------------
@@ -188,10 +230,9 @@ Views handed over
    * - ``waitara_sps.v``
      - the routed netlist, without fill
    * - ``func.sdc``, ``shift.sdc``
-     - the constraints of both modes, as committed, with the files they source
-       (``environment.sdc``, ``ports.sdc``, ``crossings.sdc``). They time the block alone,
-       read from the repository's root with the sign-off command's SDC helper for the port
-       budgets. The chip times the block through the Liberty models.
+     - the constraints of both modes, standalone and written for the set, with the port
+       budgets' reference pins of its layout (see Constraints). They time the block alone.
+       The chip times the block through the Liberty models.
    * - ``reports/summary.txt``
      - the level's release run: its verdict lines, and the DRC, LVS and IR-drop results
    * - ``reports/worst_paths.rst``, ``reports/timing/``
@@ -199,7 +240,7 @@ Views handed over
    * - ``reports/ir/``, ``reports/report.json``
      - IR drop of each rail, and the run's whole report
    * - ``reports/model_ports.rst``
-     - the models' port timing against the block's
+     - the models' port timing against the block's, as checked
    * - ``eco_changes.tsv``, ``eco_changes_counts.txt``
      - ECO set only: every changed instance with its old and new cell, and the counts by
        kind

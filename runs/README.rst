@@ -180,3 +180,13 @@ later runs are held within 2% of them.
      - main rules 0 markers on both; extra rules not run (a release)
      - 6.50; ECO 6.70 (cells and SRAMs)
      - release_1_0.rst
+   * - standalone hand-off SDC with its check, and the models checked port by port against the block
+     - f692531 (flow b8a4385, ECO 845b86a)
+     - hand-off views of both levels on rebuilt release layouts; SDC read alone at every corner, models within 0.045 ns (tolerance 0.06)
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff_sdc_models.rst
