@@ -178,8 +178,8 @@ eco-own-checks: $(ECO_REPORTS)/clock_arrivals_slow.tsv $(ECO_REPORTS)/clock_arri
 	exit $$status
 
 # hand-off views of the closed block and of the ECO: GDS, LEF abstract of the L, Liberty
-# models and SPEF at each corner, netlist and the constraints, each corner in a session of its
-# own
+# models and SPEF at each corner, netlist and the standalone constraints, each corner in a
+# session of its own
 HANDOFF ?= build/handoff
 CORNER_NAMES := slow typ fast
 STA ?= sta
@@ -188,7 +188,58 @@ LEF_LAYERS := --free-layer TopMetal2
 CHECK_LEF = python3 scripts/check_lef.py --tech $(TECH_LEF) $(LEF_LAYERS) \
             $(foreach layer,Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1,--cover-layer $(layer))
 
-# $(call handoff_views,RESULTS,OUT,ENV)
+# Liberty of the kit at each corner, for timing the block itself
+CELL_CORNER_slow := slow_1p08V_125C
+CELL_CORNER_typ := typ_1p20V_25C
+CELL_CORNER_fast := fast_1p32V_m40C
+SRAM_CORNER_slow := slow_1p08V_125C
+SRAM_CORNER_typ := typ_1p20V_25C
+SRAM_CORNER_fast := fast_1p32V_m55C
+
+# $(call kit_libs,CELL_LIB_DIR)
+kit_libs = $(foreach corner,$(CORNER_NAMES),--liberty $(corner)=$(1)/sg13g2_stdcell_$(CELL_CORNER_$(corner)).lib \
+           $(foreach master,$(MACRO_MASTERS),--liberty $(corner)=$(PLATFORM_VIEWS)/lib/$(master)_$(SRAM_CORNER_$(corner)).lib))
+
+# Each mode's SDC for the set, with every file it sources inlined and the port budgets'
+# reference pins as the sign-off command's helper picks them on the set's SPEF: once in a
+# session of all three corners, whose pins the SDC takes, and once for each corner alone,
+# as sign-off times. Four sessions at a time.
+# $(call handoff_sdc,RESULTS,OUT,ENV)
+define handoff_sdc
+	rm -f $(2)/*.sdc $(2)/work/arrivals_*
+	for wave in "func:slow_typ_fast shift:slow_typ_fast func:slow func:typ" "func:fast shift:slow shift:typ shift:fast"; do \
+	    jobs=""; \
+	    for session in $$wave; do \
+	        mode=$${session%%:*}; corners=$${session#*:}; name=$${mode}_$$corners; \
+	        $(3) VIEWS_DIR=$(2) MODE=$$mode CORNERS="$${corners//_/ }" OUT=$(2)/work/arrivals_$$name.tsv \
+	            $(STA) -no_splash -exit scripts/handoff_sdc.tcl > $(2)/work/arrivals_$$name.log 2>&1 & \
+	        jobs="$$jobs $$!:$$name"; \
+	    done; \
+	    for job in $$jobs; do \
+	        wait $${job%%:*} || { tail -20 $(2)/work/arrivals_$${job#*:}.log; exit 1; }; \
+	    done; \
+	done
+	for mode in func shift; do \
+	    python3 scripts/handoff_sdc.py --mode $$mode --arrivals $(2)/work/arrivals_$${mode}_*.tsv \
+	        --layout $(1)/final.def --set $(notdir $(2)) --out $(2)/$$mode.sdc || exit 1; \
+	done
+endef
+
+# Both modes read alone in a plain timer, at each corner, on a copy of the set's files. The
+# same check must fail on the committed func.sdc, which sources the rest.
+CHECK_HANDOFF_SDC = python3 scripts/check_handoff_sdc.py --sta $(STA) --jobs 3
+
+# $(call check_handoff_sdc,OUT,CELL_LIB_DIR)
+define check_handoff_sdc
+	$(CHECK_HANDOFF_SDC) $(call kit_libs,$(2)) $(1)
+	rm -rf $(1)/work/committed_sdc && mkdir -p $(1)/work/committed_sdc
+	ln -s $$(realpath $(1))/$(DESIGN).v $$(realpath $(1))/$(DESIGN)_rc_max.spef $(1)/work/committed_sdc/
+	cp constraints/func.sdc $(1)/work/committed_sdc/
+	$(call expect_fault,$(CHECK_HANDOFF_SDC) $(1)/work/committed_sdc --corners slow --modes func \
+	    $(call kit_libs,$(2)),refused: source constraints/environment.sdc)
+endef
+
+# $(call handoff_views,RESULTS,OUT,ENV,CELL_LIB_DIR)
 define handoff_views
 	@mkdir -p $(2)/work $(2)/reports
 	for corner in $(CORNER_NAMES); do \
@@ -200,11 +251,18 @@ define handoff_views
 	$(CHECK_LEF) --lef $(2)/$(DESIGN).lef --def $(1)/final.def
 	$(call expect_fault,$(CHECK_LEF) --lef $(2)/work/$(DESIGN)_bounding_box.lef --def $(1)/final.def,enters the notch)
 	cp $(1)/final.gds $(2)/$(DESIGN).gds
-	cp constraints/*.sdc $(2)/
+	$(call handoff_sdc,$(1),$(2),$(3))
+	$(call check_handoff_sdc,$(2),$(4))
 endef
 
 # Each model against the block's own port timing at its corner: the routed netlist on the
-# release run's parasitics, with and without the sign-off derates.
+# release run's parasitics, with and without the sign-off derates. Every port's setup and
+# hold must follow the derated block, and its clock to output the plain block, to within
+# MODEL_TOLERANCE ns (Integration notes, Timing views). The same comparison must fail
+# with one output of the slow model moved by twice the tolerance.
+MODEL_TOLERANCE ?= 0.06
+MODEL_COMPARE = python3 scripts/model_compare.py --tolerance $(MODEL_TOLERANCE)
+
 # $(call model_ports,OUT,ENV,RUN)
 define model_ports
 	for pair in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
@@ -219,7 +277,11 @@ define model_ports
 	        wait $${job%%:*} || { tail -20 $(1)/work/ports_$${job#*:}_$$corner.log; exit 1; }; \
 	    done; \
 	done
-	python3 scripts/model_compare.py $(1)/work/ports_*.tsv --set $(notdir $(1)) --rst $(1)/reports/model_ports.rst
+	$(MODEL_COMPARE) $(1)/work/ports_*.tsv --set $(notdir $(1)) --rst $(1)/reports/model_ports.rst
+	python3 tests/cases/model_offset.py --tsv $(1)/work/ports_model_slow.tsv --port out_valid \
+	    --check clock_to_output_max --tolerance $(MODEL_TOLERANCE) --out $(1)/work/planted/ports_model_slow.tsv
+	$(call expect_fault,$(MODEL_COMPARE) $$(ls $(1)/work/ports_*.tsv | grep -v ports_model_slow.tsv) \
+	    $(1)/work/planted/ports_model_slow.tsv --set $(notdir $(1)),slow: out_valid clock_to_output_max)
 endef
 
 .PHONY: handoff handoff-closed handoff-eco handoff-reports
@@ -246,10 +308,10 @@ handoff-reports:
 	grep -v '^#' $(ECO_REPORTS)/eco_changes.tsv | cut -f4 | sort | uniq -c > $(HANDOFF)/eco/eco_changes_counts.txt
 
 handoff-closed: $(RESULTS)/final.gds
-	$(call handoff_views,$(RESULTS),$(HANDOFF)/closed,)
+	$(call handoff_views,$(RESULTS),$(HANDOFF)/closed,,$(PLATFORM_VIEWS)/lib)
 
 handoff-eco: $(ECO_RESULTS)/final.gds
-	$(call handoff_views,$(ECO_RESULTS),$(HANDOFF)/eco,$(ECO_ENV))
+	$(call handoff_views,$(ECO_RESULTS),$(HANDOFF)/eco,$(ECO_ENV),$(KIT_UPDATE)/lib)
 
 # design review cases: each covering bench run must fail on the plan's old behaviour,
 # put back into a copy of the RTL by a patch (about 20 minutes, outside CI)
