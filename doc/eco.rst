@@ -104,12 +104,14 @@ are left out.
      - 33,947
      -
 
-The ECO runs on the closed ``final.odb`` in three stages, each with its own checkpoint
+The ECO runs on the closed ``final.odb`` in four stages, each with its own checkpoint
 under ``build/eco/results``. ``eco_cells`` replaces the banned cells, legalizes only the
 changed cells with every other cell locked, and repairs slew, capacitance, setup and
 hold on the routed wires with the banned cells out of reach. ``eco_route`` routes the
-nets whose pins changed, and ``eco_finish`` adds fill and checks that no banned instance
-is left. The whole ECO takes about four minutes on eight threads.
+nets whose pins changed. ``eco_route_hold`` repairs hold once more on the extracted
+routes, as the closed block's last routing stage does (see the plan, Layout timing), and
+routes the nets of the cells it adds. ``eco_finish`` adds fill and checks that no banned
+instance is left. The whole ECO takes about eight minutes on eight threads.
 
 Sign-off
 --------

@@ -505,7 +505,8 @@ resistance from the technology LEF (20 ohms a cut on Via1 to Via4, 4.0 on TopVia
 2.2 on TopVia2). Once the block is routed, each stage times the same parasitics as
 sign-off: OpenROAD extracts the DEF at nominal RC, and the slow and fast corners take
 that extraction with its capacitance times 1.12 and 0.88. The routed figures of the flow
-then follow sign-off's to within a few picoseconds (runs/routed_parasitics.rst).
+then follow sign-off's to within a picosecond (the run record "Layout timing on
+sign-off's parasitics").
 
 Setup is repaired to 0.1 ns after placement and the tree and to 0.05 ns at global route.
 Hold is repaired to 0.1 ns after the tree and at global route, on estimates. These read
