@@ -136,7 +136,8 @@ only, so the slow corner uses their capacitance times 1.12 and the fast corner t
      - minimum, ``waitara_sps_rc_min.spef``
 
 The models are written from constraints without driving cells, so no driver is counted
-into their arcs. Every extraction takes the kit's via resistance, as sign-off does.
+into their arcs. Each SPEF is OpenROAD's extraction of the final DEF with the kit's via
+resistance, made as sign-off makes its own (``scripts/extract_routed.tcl``).
 
 ``make handoff`` times every port of the routed block, on the release run's parasitics,
 and of each model under the same plain constraints, and checks the models port by port

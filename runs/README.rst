@@ -190,3 +190,13 @@ later runs are held within 2% of them.
      -
      -
      - handoff_sdc_models.rst
+   * - layout timing on sign-off's parasitics: the kit's vias, OpenROAD's extraction per RC corner, a hold repair on the extracted routes
+     - 17721a7
+     - ``make layout eco``, then ``signoff run ... --only slack,electrical`` on both levels
+     - +0.846; ECO +0.761 (flow and sign-off within 1 ps)
+     - 0.00
+     - +0.110; ECO +0.110; SRAM inputs +0.111 and +0.121
+     - 5 gcell edges over the derated capacity (ECO 1), all with free tracks
+     - 0 router violations
+     - 6.51; ECO 6.71 (cells and SRAMs)
+     - routed_parasitics.rst
