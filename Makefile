@@ -259,8 +259,10 @@ endef
 # release run's parasitics, with and without the sign-off derates. Every port's setup and
 # hold must follow the derated block, and its clock to output the plain block, to within
 # MODEL_TOLERANCE ns (Integration notes, Timing views). The same comparison must fail
-# with one output of the slow model moved by twice the tolerance.
-MODEL_TOLERANCE ?= 0.06
+# with one output of the slow model moved by twice the tolerance, and with models whose
+# setup and hold arcs lost the derates (the plain block's figures), at the fast corner,
+# where the derates move the receive checks least.
+MODEL_TOLERANCE ?= 0.015
 MODEL_COMPARE = python3 scripts/model_compare.py --tolerance $(MODEL_TOLERANCE)
 
 # $(call model_ports,OUT,ENV,RUN)
@@ -282,6 +284,9 @@ define model_ports
 	    --check clock_to_output_max --tolerance $(MODEL_TOLERANCE) --out $(1)/work/planted/ports_model_slow.tsv
 	$(call expect_fault,$(MODEL_COMPARE) $$(ls $(1)/work/ports_*.tsv | grep -v ports_model_slow.tsv) \
 	    $(1)/work/planted/ports_model_slow.tsv --set $(notdir $(1)),slow: out_valid clock_to_output_max)
+	python3 tests/cases/model_lost_derate.py --plain $(1)/work/ports_block_plain_*.tsv --out $(1)/work/lost_derate
+	$(call expect_fault,$(MODEL_COMPARE) $(1)/work/ports_block_*.tsv $(1)/work/lost_derate/ports_model_*.tsv \
+	    --set $(notdir $(1)),fast: rx_a_)
 endef
 
 .PHONY: handoff handoff-closed handoff-eco handoff-reports

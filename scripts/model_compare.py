@@ -52,7 +52,7 @@ def main():
     parser.add_argument("tsv", nargs="+", help="lines of scripts/model_compare.tcl")
     parser.add_argument("--set", required=True, help="name of the hand-off set, for the table title")
     parser.add_argument("--rst", help="write the table here")
-    parser.add_argument("--tolerance", type=float, default=0.06,
+    parser.add_argument("--tolerance", type=float, default=0.015,
                         help="largest difference in ns between the model and the block at any port (default 0.06)")
     args = parser.parse_args()
 
