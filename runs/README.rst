@@ -200,3 +200,33 @@ later runs are held within 2% of them.
      - 0 router violations
      - 6.51; ECO 6.71 (cells and SRAMs)
      - routed_parasitics.rst
+   * - sign-off record renewed on the rebuilt layouts: ``--only placement,slack,power,routing --record`` on both levels
+     - 8a05ddb (layouts of 17721a7)
+     - PARTIAL by design (four groups), each group PASS; ``runs/signoff.csv`` written (commit 93c067e)
+     - +0.846; ECO +0.761
+     - 0.00
+     - +0.110; ECO +0.110
+     -
+     - 0 opens and shorts (``routing``)
+     - cell area 2.047; ECO 2.245 (standard cells only)
+     - release_1_1.rst
+   * - model check tolerance: hand-off views of both levels, models against the block, a planted model without check derates
+     - 93c067e, tolerance set at 637c85e
+     - ``make handoff-closed handoff-eco`` whole, then the model comparison; models within 0.0064 ns; 0.06 ns let the lost derates pass at typical and fast
+     -
+     -
+     -
+     -
+     -
+     -
+     - model_check_tolerance.rst
+   * - release 1.1: ``make signoff`` from a clean checkout, both levels re-closed on sign-off's parasitics
+     - 637c85e (flow 17721a7)
+     - SIGNOFF PASS on both levels, ``--release``; both hand-off sets, LEF, SDC and model checks passing and failing on their planted faults
+     - +0.846; ECO +0.761
+     - 0.00
+     - +0.110; ECO +0.110; SRAM inputs +0.1106 and +0.1205
+     - 5 gcell edges over the derated capacity (ECO 1), all with free tracks
+     - main rules 0 markers on both; extra rules not yet run
+     - cell area 2.047; ECO 2.245 (standard cells only)
+     - release_1_1.rst
