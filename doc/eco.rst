@@ -79,7 +79,7 @@ Changes by kind
 its old and new cell, and the ECO hand-off set carries the list and its counts. Fill cells
 are left out.
 
-.. list-table::
+.. list-table:: Changes at release 1.1 (runs/release_1_1.rst)
    :header-rows: 1
    :widths: 20 15 65
 
@@ -87,21 +87,21 @@ are left out.
      - Instances
      - What it is
    * - replaced
-     - 17,818
-     - a banned cell swapped for its replacement under the same name: 12,196
-       ``sg13g2_a22oi_1``, 2,587 ``sg13g2_o21ai_1``, 1,650 ``sg13g2_a21oi_1``, 677
-       ``sg13g2_a221oi_1``, 368 ``sg13g2_dlygate4sd1_1`` and 340 ``sg13g2_dlygate4sd2_1``
+     - 17,836
+     - a banned cell swapped for its replacement under the same name: 12,290
+       ``sg13g2_a22oi_1``, 2,582 ``sg13g2_o21ai_1``, 1,653 ``sg13g2_a21oi_1``, 670
+       ``sg13g2_a221oi_1``, 435 ``sg13g2_dlygate4sd2_1`` and 206 ``sg13g2_dlygate4sd1_1``
    * - added
-     - 16,056
-     - 15,460 first stages of the two-cell replacements, and 596 buffers of the repairs
+     - 16,057
+     - 15,542 first stages of the two-cell replacements, and 515 buffers of the repairs
    * - resized
-     - 37
+     - 393
      - repair of slew, capacitance, setup or hold on a cell that was not banned
    * - moved
-     - 36
+     - 51
      - a cell that legalization pushed aside to make room for a new one
    * - all
-     - 33,947
+     - 34,337
      -
 
 The ECO runs on the closed ``final.odb`` in four stages, each with its own checkpoint
@@ -121,11 +121,12 @@ closed block, the updated Liberty and extraction rules at each corner, and a ``[
 table that holds pins, pin order, outline, clock trees and the TopMetal1 grid to the
 closed block's final DEF. ``signoff run signoff/waitara_sps_eco.toml --release`` ends in
 SIGNOFF PASS, 31 checks passed, in the run that ``make signoff`` made from a clean
-checkout (runs/release_1_0.rst). Its DRC is the kit's main rule deck, with no marker.
-The kit's extra rules are left out of a release of this size. A run of the whole deck
-on its own, 862 rules, ended with no marker on the ECO's GDS (runs/drc_extra.rst).
+checkout at release 1.1 (runs/release_1_1.rst). Its DRC is the kit's main rule deck,
+with no marker. The kit's extra rules are left out of a release of this size. A run of
+the whole deck on its own, 862 rules, ended with no marker on release 1.0's ECO GDS
+(runs/drc_extra.rst). On release 1.1's GDS it has not run yet.
 
-.. list-table::
+.. list-table:: Figures of release 1.1, both levels
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -134,26 +135,26 @@ on its own, 862 rules, ended with no marker on the ECO's GDS (runs/drc_extra.rst
      - ECO
      - Source
    * - Banned instances
-     - 17,818
+     - 17,836
      - 0
      - eco-changes
    * - Standard-cell area (um2)
-     - 2,040,348
-     - 2,237,359
-     - report_design_area of the routed stages, less the SRAMs
+     - 2,047,177
+     - 2,244,603
+     - own hold-buffer check on the final DEF, less the SRAMs
    * - Setup slack, slow corner (ns)
-     - +0.780
-     - +0.533
+     - +0.846
+     - +0.761
      - release runs
    * - Hold slack (ns)
-     - +0.043
-     - +0.050
+     - +0.110
+     - +0.110
      - release runs
    * - Static IR drop, worst rail
-     - 0.089%
-     - 0.083%
+     - 0.104%
+     - 0.087%
      - release runs
    * - Hold buffers, share of cell area
-     - 2.35%
-     - 2.33%
-     - eco-own-checks
+     - 2.46%
+     - 2.37%
+     - own-checks, eco-own-checks

@@ -103,13 +103,13 @@ TopMetal2 straps across the block, VDD and VSS alternating and each net every 15
 join them to every TopMetal1 strap of the same net that they cross.
 
 The block's static IR drop was analysed with its supply fed at exactly those crossings
-(1,067 points on VDD and 1,054 on VSS, written by ``scripts/power_sources.py``). The
-worst drop is 0.089% on VDD and 0.082% on VSS for the closed block at 79.9 mW, and 0.074%
-on VDD and 0.083% on VSS for the ECO at 81.6 mW (runs/release_1_0.rst). The drop in the
-chip's TopMetal2 grid, bumps and package adds to the block's, so the chip may take at
-most 2.9% of the 3% per-rail budget for its own share, measured at the crossing points. A
-coarser TopMetal2 pitch moves the feed points apart and raises the block's share, which
-would then have to be analysed again.
+(1,067 points on VDD and 1,054 on VSS, written by ``scripts/power_sources.py``). At
+release 1.1 the worst drop is 0.104% on VDD and 0.076% on VSS for the closed block at
+80.0 mW, and 0.087% on VDD and 0.077% on VSS for the ECO at 81.7 mW
+(runs/release_1_1.rst). The drop in the chip's TopMetal2 grid, bumps and package adds to
+the block's, so the chip may take at most 2.89% of the 3% per-rail budget for its own
+share, measured at the crossing points. A coarser TopMetal2 pitch moves the feed points
+apart and raises the block's share, which would then have to be analysed again.
 
 Timing views
 ------------
@@ -144,28 +144,31 @@ and of each model under the same plain constraints, and checks the models port b
 (``scripts/model_compare.py``, with its table in ``reports/model_ports.rst``). At every
 port and corner a model's setup and hold checks must follow the block timed with
 sign-off's 5% derates, and its clock-to-output delays the block timed without derates,
-each to within 0.06 ns (``MODEL_TOLERANCE``). Otherwise the hand-off stops and lists
-every port, check and corner that is off. The check is seen to fail on a copy of the
-slow model's figures with ``out_valid`` moved by twice the tolerance.
+each to within 0.015 ns (``MODEL_TOLERANCE``). Otherwise the hand-off stops and lists
+every port, check and corner that is off. The check is seen to fail on two planted
+models: the slow model with ``out_valid`` moved by twice the tolerance, and models
+whose setup and hold arcs lost the derates, which must be caught at the fast corner on
+the ``rx_a_*`` ports.
 
 The derates are split that way because a chip timer's ``set_timing_derate -cell_delay``
 scales an instance's delay arcs but not its check arcs. The models therefore carry the
 block's derates in their setup and hold arcs and none in their clock-to-output arcs. The
 chip must apply its own 5% cell derate to the block's instance, as it does to its own
 cells, to time the outputs as sign-off did. With 1.05 on the late arcs and 0.95 on the
-early ones the model's outputs come within 0.048 ns of the derated block (slow corner,
-0.047 ns closed), and without it they are up to 0.24 ns optimistic there.
+early ones the model's outputs come within 0.007 ns of the derated block on the release
+1.1 layouts, and without it they are up to 0.216 ns optimistic at the slow corner (0.209
+ns closed; run record *Model check tolerance on the rebuilt layouts*).
 
-The tolerance has to hold the difference between two extractions, since the models are
-timed on the hand-off's SPEF and the block on sign-off's. That difference is up to
-0.041 ns at a port (run record *Hand-off views of the L, per RC corner*), and the largest
-difference that the check measured on the release layouts is 0.045 ns (``out_data[120]``,
-clock to output at the slow corner, on both sets). A model that carried the derates on
-its outputs, or lost them on its checks, would be off by at least 0.077 ns at some port
-at every corner (the outputs at the fast corner are the closest case), so 0.06 ns still
-catches either. Lost derates on the ``rx_a_*`` and ``rx_b_*`` checks alone could pass at
-some corners, since the derates move those checks by only 0.018 to 0.071 ns. These
-figures come from the run record *Standalone hand-off SDC and the model check*.
+The models and the block are timed on the same extraction, OpenROAD's of the final DEF
+with the kit's rules, so what is left between them is the model's own approximation. On
+the release 1.1 layouts the largest difference at any port, check and corner is 0.0064
+ns (an output's clock to output at the slow corner), against 0.045 ns at release 1.0,
+when the models were timed on the layout tool's own extraction. The derates move each
+setup and hold check by at least 0.019 ns (a receive port's hold at the fast corner)
+and each output by at least 0.087 ns. A tolerance of 0.015 ns lies between: at 0.06 ns a
+model that lost its check derates passed on every receive port at the typical and fast
+corners, and at 0.015 ns it fails on every setup and hold check at every corner (run
+record *Model check tolerance on the rebuilt layouts*).
 
 The models leave out path exceptions given with ``-through`` or ``-to`` (the crossing and
 reset bounds), which can only make them tighter than the block.
@@ -194,7 +197,7 @@ Sign-off state and DRC
 
 Both sets are signed off: ``signoff run signoff/waitara_sps.toml --release`` and
 ``signoff run signoff/waitara_sps_eco.toml --release`` each end in SIGNOFF PASS on the
-layouts that ``make`` builds (runs/release_1_0.rst).
+layouts that ``make`` builds, at release 1.1 (runs/release_1_1.rst) as at release 1.0.
 
 The DRC of those release runs is the kit's main KLayout rule deck (its front-end,
 back-end and well parts) on the whole GDS, with no marker. The SRAMs are the kit's black
@@ -204,11 +207,12 @@ rule parts (among them NWell and the latch-up rule LU.c). The block's density ru
 not run, since the block carries no metal fill, and the chip's fill and density check
 cover the block's area.
 
-The extra rules ran in ``signoff run ... --only drc`` runs of their own, one on each GDS,
-with the patience raised eightfold, since two of their parts run flat on one thread for
-about three hours each on this die. Each run checked the whole deck, 862 rules with the
-NWell rules and the latch-up rule LU.c, and ended with no marker on either GDS
-(runs/drc_extra.rst).
+The extra rules ran in ``signoff run ... --only drc`` runs of their own, one on each of
+release 1.0's GDS files, with the patience raised eightfold, since two of their parts
+run flat on one thread for about three hours each on this die. Each run checked the
+whole deck, 862 rules with the NWell rules and the latch-up rule LU.c, and ended with no
+marker on either GDS (runs/drc_extra.rst). They have not yet run on release 1.1's GDS
+files.
 
 Views handed over
 -----------------
