@@ -329,10 +329,33 @@ Other runs
   186bb64 in the session before ended with that session, during the closed block's
   release run.
 
+Review cases
+------------
+
+After ``make signoff``, ``make review-cases`` ran in the same clone (11 min 55 s). The
+bench passed on the unpatched RTL and failed on each of the nine patches that put the
+plan's first behaviour back, as at release 1.0:
+
+.. code-block:: text
+
+   control                  lone_copy      expected PASS  got PASS             ok
+   control                  resets_core    expected PASS  got PASS             ok
+   control                  errors         expected PASS  got PASS             ok
+   control                  backpressure   expected PASS  got PASS             ok
+   control                  mgmt_skew      expected PASS  got PASS             ok
+   DR-10                    lone_copy      expected FAIL  got FAIL             ok
+   DR-10/path-B             lone_copy      expected FAIL  got FAIL             ok
+   DR-11                    resets_core    expected FAIL  got FAIL             ok
+   DR-12                    errors         expected FAIL  got FAIL             ok
+   DR-13                    backpressure   expected FAIL  got FAIL             ok
+   DR-15                    mgmt_skew      expected FAIL  got FAIL             ok
+   DR-15/timeout            mgmt_skew      expected FAIL  got FAIL             ok
+   DR-15/reset-to-0         mgmt_skew      expected FAIL  got FAIL             ok
+   DR-15/kept-at-reset      mgmt_skew      expected FAIL  got FAIL             ok
+   0 not as expected, 715 s
+
 What was not done
 -----------------
 
 - The kit's extra DRC rules have not yet run on these GDS files (runs/drc_extra.rst has
   them on release 1.0's). Each run needs about four hours and most of the memory.
-- ``make review-cases`` was not rerun: the RTL and the bench are unchanged since release
-  1.0, where every patch failed the bench (runs/release_1_0.rst).
