@@ -207,12 +207,12 @@ rule parts (among them NWell and the latch-up rule LU.c). The block's density ru
 not run, since the block carries no metal fill, and the chip's fill and density check
 cover the block's area.
 
-The extra rules ran in ``signoff run ... --only drc`` runs of their own, one on each of
-release 1.0's GDS files, with the patience raised eightfold, since two of their parts
-run flat on one thread for about three hours each on this die. Each run checked the
-whole deck, 862 rules with the NWell rules and the latch-up rule LU.c, and ended with no
-marker on either GDS (runs/drc_extra.rst). They have not yet run on release 1.1's GDS
-files.
+The extra rules ran in ``signoff run ... --only drc`` runs of their own, one on each
+GDS file of release 1.0 and again on each of release 1.1, with the patience raised
+eightfold, since two of their parts run flat on one thread for one and a half to three
+hours each on this die. Each run checked the whole deck, 862 rules with the NWell rules
+and the latch-up rule LU.c, and ended with no marker, on all four GDS files
+(runs/drc_extra.rst).
 
 Views handed over
 -----------------

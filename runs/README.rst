@@ -227,6 +227,16 @@ later runs are held within 2% of them.
      - 0.00
      - +0.110; ECO +0.110; SRAM inputs +0.1106 and +0.1205
      - 5 gcell edges over the derated capacity (ECO 1), all with free tracks
-     - main rules 0 markers on both; extra rules not yet run
+     - main rules 0 markers on both; extra rules not run (a release), 0 markers in the next row
      - cell area 2.047; ECO 2.245 (standard cells only)
      - release_1_1.rst
+   * - ``signoff run ... --only drc -j 3`` of the whole deck with the extra rules on release 1.1's GDS files
+     - a43d41c (layouts of 637c85e, flow 17721a7)
+     - DRC only, PASS on both (862 rules), 8,272 s and 8,691 s
+     -
+     -
+     -
+     -
+     - 0 markers on both GDS
+     -
+     - drc_extra.rst

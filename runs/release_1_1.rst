@@ -104,7 +104,9 @@ run signoff/waitara_sps_eco.toml --release -j 14``:
 As in the earlier release runs, the ``drc`` check of each run is the kit's main rule deck
 only (590 rules). Its notes say that the SRAMs are black boxes, that the extra rules were
 not run (a release of over 10,000 cells) and that density was not checked. The extra
-rules have not yet run on these two GDS files.
+rules ran afterwards on these two GDS files, rebuilt in the main checkout with the same
+``final.def`` SHAs, in ``--only drc`` runs of their own, and found no marker on either
+(runs/drc_extra.rst, last section).
 
 Main figures, from the two reports, beside release 1.0's (runs/release_1_0.rst; its
 cell area and wire length as ``runs/signoff.csv`` then recorded them, to six digits):
@@ -357,5 +359,6 @@ plan's first behaviour back, as at release 1.0:
 What was not done
 -----------------
 
-- The kit's extra DRC rules have not yet run on these GDS files (runs/drc_extra.rst has
-  them on release 1.0's). Each run needs about four hours and most of the memory.
+- The kit's extra DRC rules did not run in this record's runs; they ran afterwards, in
+  separate ``--only drc`` runs on the same layouts, with no marker
+  (runs/drc_extra.rst, last section).
