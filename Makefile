@@ -318,6 +318,25 @@ handoff-closed: $(RESULTS)/final.gds
 handoff-eco: $(ECO_RESULTS)/final.gds
 	$(call handoff_views,$(ECO_RESULTS),$(HANDOFF)/eco,$(ECO_ENV),$(KIT_UPDATE)/lib)
 
+# Metal-only functional ECO: the patches in eco/ (RTL, bench, model and the interface
+# description) applied to a copy of the released sources, with its own design JSON. The
+# released RTL stays as it is, so make still rebuilds the closed database from it.
+PATCHED ?= build/patched
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+PATCHED_SOURCES := $(RTL_FILES) $(wildcard tb/*) $(wildcard model/*) doc/interface.rst design.json
+
+.PHONY: patched
+patched: $(PATCHED)/design.json
+
+$(PATCHED)/design.json: $(PATCHED_SOURCES) $(ECO_PATCHES) scripts/patched_design.py
+	rm -rf $(PATCHED) && mkdir -p $(PATCHED)/doc
+	cp -r rtl tb model $(PATCHED)/
+	cp doc/interface.rst $(PATCHED)/doc/
+	for file in $(ECO_PATCHES); do \
+	    patch -d $(PATCHED) -p1 --no-backup-if-mismatch --reject-file=- < $$file || exit 1; \
+	done
+	python3 scripts/patched_design.py --design design.json --root $(PATCHED) --out $@
+
 # design review cases: each covering bench run must fail on the plan's old behaviour,
 # put back into a copy of the RTL by a patch (about 20 minutes, outside CI)
 .PHONY: review-cases

@@ -1,0 +1,52 @@
+# Sign-off of the Waitara-SPS block after the metal-only functional ECO: the service state in
+# reply byte 23, made with spare cells on the kit update ECO's database
+include = ["signoff/waitara_sps.limits.toml", "signoff/waitara_sps.common.toml"]
+design = "build/patched/design.json"
+# as for the closed block: the kit's extra DRC rules run flat on one thread
+patience = 8
+
+# The patched RTL, synthesized and given the kit update's replacements, is the reference.
+[files]
+synth = "build/metal/synth/synth.v"
+def = "build/metal/results/final.def"
+gds = "build/metal/results/final.gds"
+
+# the kit update's Liberty and extraction rules, as for the kit update ECO
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "build/eco/kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+rcx = "build/eco/kit/rcx/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "build/eco/kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+rcx = "build/eco/kit/rcx/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "build/eco/kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+rcx = "build/eco/kit/rcx/IHP_rcx_patterns.rules"
+
+# Only Metal1 to Metal3 and their vias may change: every cell, pin, clock net and the
+# upper layers stay as the kit update ECO left them.
+[frozen]
+start = "build/eco/results/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Metal4", "Via3", "Metal5", "Via4", "TopMetal1", "TopVia1"]
+reason = "a functional change taken in metal on the kit update ECO's database: spare cells are connected in place"
+
+# what the ECO changed, recorded
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "cells_moved"
+
+[[goal]]
+figure = "nets_rerouted"
