@@ -15,6 +15,12 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 
+# Spare flops are held from repair once the tree reaches them, as the spare gates are
+# from their stage on.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "${spare_prefix}_*" [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # Port delays count from the mean arrival at the registers, so the constraints are read
 # again now that the trees exist.
 set ::clock_tree_built 1

@@ -1,7 +1,7 @@
 # Scan chains: eight chains stitched by location after the first global placement
 
 source flow/common.tcl
-load_stage place $place_corners
+load_stage spares $place_corners
 
 set block [ord::get_db_block]
 set db [ord::get_db]

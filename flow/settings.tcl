@@ -110,6 +110,29 @@ set place_density 0.45
 set place_seed 1
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
+# spare cells
+# About 1% of the standard-cell area after placement goes to spare clusters in the units
+# that a functional fix is most likely to touch, shared out by their cells. Every cell of
+# the mix survives the kit update. The flops are clocked by the core clock and join its
+# scan chains.
+set spare_share 0.01
+set spare_units {u_merge u_mgmt u_flow_table u_counters u_parse_a u_parse_b u_egress}
+set spare_cluster {
+    sg13g2_sdfrbpq_1 4
+    sg13g2_nand2_1   4
+    sg13g2_nor2_1    4
+    sg13g2_inv_1     4
+    sg13g2_mux2_1    6
+    sg13g2_a21o_1    2
+    sg13g2_xor2_1    1
+    sg13g2_buf_4     3
+}
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_tie_fanout 8
+set spare_clock clk_core
+set spare_prefix spare
+
 # repair at placement
 # A single-drive buffer on 1.2 mm of wire read 2.85 ns of slew at the slow corner once
 # extracted (limit 2.51 ns), where the placement estimate had passed it.

@@ -1,4 +1,4 @@
-# Picture of a layout: DEF=... IMAGE=... [VIEW=cells|routed|density] [WIDTH=px] openroad -gui -exit scripts/layout_image.tcl
+# Picture of a layout: DEF=... IMAGE=... [VIEW=cells|routed|density|spares] [WIDTH=px] openroad -gui -exit scripts/layout_image.tcl
 set views $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 read_lef $views/sg13g2_tech.lef
 read_lef $views/sg13g2_stdcell.lef
@@ -25,6 +25,13 @@ switch $view {
         gui::set_display_controls "Heat Maps/Placement Density" visible true
         gui::set_heatmap Placement ShowLegend 1
         gui::set_heatmap Placement rebuild
+    }
+    spares {
+        # spare cells highlighted over the rest, nets hidden
+        gui::set_display_controls "Nets/*" visible false
+        set spares [get_cells spare_*]
+        if {![llength $spares]} { error "no spare cells in $::env(DEF)" }
+        select -name spare* -type Inst -highlight 0
     }
     default { error "unknown view $view" }
 }
