@@ -23,16 +23,19 @@ LAYOUT = $(LAYPNR) -threads $(THREADS) -no_splash -exit
 EQ_ROOT = $(shell realpath -m $(BUILD))/eqcheck
 EQ_CLOCKS := --clock clk_core --clock clk_rx_a --clock clk_rx_b
 
-# $(call equivalence,NAME,NETLIST)
-define equivalence
-	python3 tools/eqcheck_job.py --work $(EQ_ROOT)/$(1) --netlist $(2) --stages $(SYNTH_DIR)/stages \
+# $(call equivalence_of,NAME,NETLIST,STAGES,RTL)
+define equivalence_of
+	python3 tools/eqcheck_job.py --work $(EQ_ROOT)/$(1) --netlist $(2) --stages $(3) \
 	    --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS)) $(EQ_CLOCKS) --remove-port scan_out --constant scan_en=0
 	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-	    --threads $(THREADS) -o $(EQ_ROOT)/$(1)/in/ref.v $(RTL_FILES)
+	    --threads $(THREADS) -o $(EQ_ROOT)/$(1)/in/ref.v $(4)
 	cd $(EQ_ROOT)/$(1) && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.out
 endef
 
-.PHONY: equivalence equivalence-synth equivalence-place equivalence-eco
+# $(call equivalence,NAME,NETLIST): against the released RTL
+equivalence = $(call equivalence_of,$(1),$(2),$(SYNTH_DIR)/stages,$(RTL_FILES))
+
+.PHONY: equivalence equivalence-synth equivalence-place equivalence-eco equivalence-metal
 
 equivalence: equivalence-synth equivalence-place
 
@@ -47,6 +50,10 @@ equivalence-place: $(RESULTS)/detail_place.odb
 # the ECO's reference: the synthesized netlist with the kit update's replacements
 equivalence-eco: $(ECO_BUILD)/synth/synth.v
 	$(call equivalence,eco,$(ECO_BUILD)/synth/synth.v)
+
+# the metal ECO's routed netlist against the patched RTL, with the patched synthesis as hints
+equivalence-metal: $(METAL_RESULTS)/final.def
+	$(call equivalence_of,metal,$(METAL_RESULTS)/final.v,$(METAL_SYNTH)/stages,$(PATCHED_RTL))
 
 # four-state reset check (Poppy), from X, with the kit's cell and SRAM models
 # The SRAM models need FUNCTIONAL: without their timing checks, the delayed copies of
