@@ -338,6 +338,73 @@ $(PATCHED)/design.json: $(PATCHED_SOURCES) $(ECO_PATCHES) scripts/patched_design
 	done
 	python3 scripts/patched_design.py --design design.json --root $(PATCHED) --out $@
 
+# The metal ECO's reference: the patched RTL synthesized as the released RTL was, then
+# given the kit update's replacements. Its stages are the hints for equivalence.
+METAL_BUILD ?= build/metal
+METAL_SYNTH := $(METAL_BUILD)/patched-synth
+METAL_NETLIST := $(METAL_BUILD)/synth/synth.v
+METAL_RESULTS := $(METAL_BUILD)/results
+METAL_REPORTS := $(METAL_BUILD)/reports
+METAL_LOGS := $(METAL_BUILD)/logs
+PATCHED_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PATCHED)/design.json 2>/dev/null)
+
+$(METAL_SYNTH)/synth.v: $(PATCHED)/design.json $(SDC_FILES) tools/synth.tcl
+	@mkdir -p $(METAL_SYNTH) $(METAL_LOGS)
+	$(SYNTHESIZE) $(DESIGN) $(METAL_SYNTH) $(THREADS) $(FUNC_SDC) \
+	    $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $<) \
+	    2>&1 | tee $(METAL_LOGS)/synth.log
+
+$(METAL_NETLIST): $(METAL_SYNTH)/synth.v scripts/eco_netlist.py flow/eco_settings.tcl
+	@mkdir -p $(dir $@)
+	python3 scripts/eco_netlist.py --settings flow/eco_settings.tcl --netlist $< --out $@
+
+# The change is made on the kit update ECO's final database by scripted stages that
+# connect spare cells in place and route only the nets that changed.
+METAL_FLOW := flow/metal_settings.tcl $(ECO_FLOW)
+METAL_ENV = RESULTS_DIR=$(METAL_RESULTS) REPORTS_DIR=$(METAL_REPORTS) KIT_UPDATE=$(KIT_UPDATE) \
+            ECO_START=$(RESULTS)/final.odb METAL_START=$(ECO_RESULTS)/final.odb \
+            METAL_REFERENCE=$(METAL_NETLIST)
+
+.PHONY: metal metal-cells metal-route metal-finish metal-netlist
+metal-netlist: $(METAL_NETLIST)
+metal-cells: $(METAL_RESULTS)/metal_cells.odb
+metal-route: $(METAL_RESULTS)/metal_route.odb
+metal-finish: $(METAL_RESULTS)/final.def
+metal: $(METAL_RESULTS)/final.gds $(METAL_NETLIST)
+
+$(METAL_RESULTS)/metal_cells.odb: $(ECO_RESULTS)/final.odb $(METAL_NETLIST) flow/metal_cells.tcl $(METAL_FLOW)
+$(METAL_RESULTS)/metal_route.odb: $(METAL_RESULTS)/metal_cells.odb flow/metal_route.tcl $(METAL_FLOW)
+$(METAL_RESULTS)/final.odb: $(METAL_RESULTS)/metal_route.odb flow/metal_finish.tcl $(METAL_FLOW)
+
+$(METAL_RESULTS)/%.odb:
+	@mkdir -p $(METAL_RESULTS) $(METAL_REPORTS) $(METAL_LOGS)
+	$(METAL_ENV) $(LAYOUT) flow/$*.tcl 2>&1 | tee $(METAL_LOGS)/$*.log
+
+$(METAL_RESULTS)/final.odb:
+	@mkdir -p $(METAL_RESULTS) $(METAL_REPORTS) $(METAL_LOGS)
+	$(METAL_ENV) $(LAYOUT) flow/metal_finish.tcl 2>&1 | tee $(METAL_LOGS)/metal_finish.log
+
+$(METAL_RESULTS)/final.def: $(METAL_RESULTS)/final.odb flow/final_views.tcl
+	$(METAL_ENV) $(LAYOUT) flow/final_views.tcl 2>&1 | tee $(METAL_LOGS)/final_views.log
+
+$(METAL_RESULTS)/final.gds: $(METAL_RESULTS)/final.def scripts/merge_gds.py
+	$(call merge_gds,$<,$@) 2>&1 | tee $(METAL_LOGS)/gds.log
+
+# own checks of the metal ECO database, as for the other two
+$(METAL_REPORTS)/clock_arrivals_%.tsv: $(METAL_RESULTS)/final.def scripts/clock_arrivals.tcl scripts/extract_routed.tcl
+	$(METAL_ENV) CORNER=$* ARRIVALS=$@ $(LAYOUT) scripts/clock_arrivals.tcl > $(METAL_LOGS)/clock_arrivals_$*.log 2>&1
+
+.PHONY: metal-own-checks
+metal-own-checks: $(METAL_REPORTS)/clock_arrivals_slow.tsv $(METAL_REPORTS)/clock_arrivals_typ.tsv \
+                  $(METAL_REPORTS)/clock_arrivals_fast.tsv $(METAL_RESULTS)/final.gds
+	status=0; \
+	$(CHECK_CLOCKS) $(METAL_REPORTS)/clock_arrivals_slow.tsv $(METAL_REPORTS)/clock_arrivals_typ.tsv \
+	    $(METAL_REPORTS)/clock_arrivals_fast.tsv | tee $(METAL_REPORTS)/clocks.txt || status=1; \
+	$(CHECK_HOLD) --def $(METAL_RESULTS)/final.def || status=1; \
+	$(CHECK_LAYERS) $(METAL_RESULTS)/final.gds || status=1; \
+	python3 scripts/check_reset_domains.py $(METAL_RESULTS)/final.v || status=1; \
+	exit $$status
+
 # design review cases: each covering bench run must fail on the plan's old behaviour,
 # put back into a copy of the RTL by a patch (about 20 minutes, outside CI)
 .PHONY: review-cases
@@ -421,8 +488,9 @@ power-sources: $(RESULTS)/final.def
 	python3 scripts/power_sources.py --def $< --config signoff/$(DESIGN).common.toml --pitch $(TM2_PITCH)
 
 # sign-off of the finished layout, built from the sources, with the own checks, then the kit
-# update ECO on that layout and its own checks, then the release runs of both levels, each
-# in its own folder, and the hand-off. The release runs go one after the other: side by side
+# update ECO on that layout and the metal-only ECO on the kit update's, each with its own
+# checks, then the release runs of all three levels, each in its own folder, and the
+# hand-off. The release runs go one after the other: side by side
 # on 7 cores each they needed 47.7 GB of memory and 8.2 GB of swap (runs/release_first.rst),
 # over the machine's 47 GB, since each run's own process grows to 16.5 GB and each DRC rule
 # part is a KLayout process of up to 7.3 GB.
@@ -436,6 +504,8 @@ signoff: layout
 	$(MAKE) scan-shift scan-shift-fails xprop xprop-fails || status=1; \
 	$(MAKE) eco equivalence-eco eco-changes-fails eco-own-checks || status=1; \
 	$(MAKE) scan-shift xprop-netlist NETLIST=$(ECO_RESULTS)/final.v SIM_WORK=build/sim-eco || status=1; \
+	$(MAKE) metal equivalence-metal metal-own-checks || status=1; \
+	$(MAKE) scan-shift xprop-netlist NETLIST=$(METAL_RESULTS)/final.v SIM_WORK=build/sim-metal || status=1; \
 	$(MAKE) release-runs || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
@@ -446,7 +516,7 @@ signoff: layout
 release-runs:
 	@mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	for name in $(DESIGN) $(DESIGN)_eco; do \
+	for name in $(DESIGN) $(DESIGN)_eco $(DESIGN)_metal_eco; do \
 	    signoff run signoff/$$name.toml --release -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$$name \
 	        > $(SIGNOFF_OUT)/$$name.log 2>&1 || status=1; \
 	    tail -n 1 $(SIGNOFF_OUT)/$$name.log; \

@@ -34,6 +34,9 @@ start = "build/eco/results/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["Metal4", "Via3", "Metal5", "Via4", "TopMetal1", "TopVia1"]
 reason = "a functional change taken in metal on the kit update ECO's database: spare cells are connected in place"
+# The spare flops that become the new registers take the register names of the patched
+# netlist, so the clock tree lists them under new names on the same clock nets.
+except = ["spare_*_sdfrbpq_1_*", "u_merge.gen_state*.last_b*", "u_mgmt.service*"]
 
 # what the ECO changed, recorded
 [[goal]]
