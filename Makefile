@@ -7,6 +7,7 @@ SHELL := /bin/bash
 DESIGN := waitara_sps
 BUILD ?= build/flow
 ECO_BUILD ?= build/eco
+METAL_BUILD ?= build/metal
 THREADS ?= 8
 
 # RTL files come from design.json once it lists them
@@ -19,6 +20,11 @@ RESULTS := $(BUILD)/results
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 NETLIST := $(SYNTH_DIR)/synth.v
+METAL_SYNTH := $(METAL_BUILD)/patched-synth
+METAL_NETLIST := $(METAL_BUILD)/synth/synth.v
+METAL_RESULTS := $(METAL_BUILD)/results
+METAL_REPORTS := $(METAL_BUILD)/reports
+METAL_LOGS := $(METAL_BUILD)/logs
 
 export RESULTS_DIR := $(RESULTS)
 export REPORTS_DIR := $(REPORTS)
@@ -340,12 +346,6 @@ $(PATCHED)/design.json: $(PATCHED_SOURCES) $(ECO_PATCHES) scripts/patched_design
 
 # The metal ECO's reference: the patched RTL synthesized as the released RTL was, then
 # given the kit update's replacements. Its stages are the hints for equivalence.
-METAL_BUILD ?= build/metal
-METAL_SYNTH := $(METAL_BUILD)/patched-synth
-METAL_NETLIST := $(METAL_BUILD)/synth/synth.v
-METAL_RESULTS := $(METAL_BUILD)/results
-METAL_REPORTS := $(METAL_BUILD)/reports
-METAL_LOGS := $(METAL_BUILD)/logs
 PATCHED_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PATCHED)/design.json 2>/dev/null)
 
 $(METAL_SYNTH)/synth.v: $(PATCHED)/design.json $(SDC_FILES) tools/synth.tcl
@@ -524,7 +524,7 @@ release-runs:
 	exit $$status
 
 # pictures: floorplan and placement of the build, the placement density of the finished block
-# for the run records, and the routed block for the README
+# and its spare clusters for the run records, and the routed block for the README
 images: $(RESULTS)/final.def
 	for stage in floorplan detail_place; do \
 	    DEF=$(RESULTS)/$$stage.def IMAGE=$$(realpath -m $(REPORTS))/$$stage.png QT_QPA_PLATFORM=offscreen \
@@ -534,6 +534,8 @@ images: $(RESULTS)/final.def
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit scripts/layout_image.tcl > $(LOGS)/image_density.log 2>&1
 	DEF=$(RESULTS)/final.def IMAGE=$$(realpath -m doc)/layout.png VIEW=cells WIDTH=700 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -gui -exit scripts/layout_image.tcl > $(LOGS)/image_layout.log 2>&1
+	DEF=$(RESULTS)/final.def IMAGE=$$(realpath -m runs)/spare_clusters.png VIEW=spares WIDTH=700 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit scripts/layout_image.tcl > $(LOGS)/image_spares.log 2>&1
 
 clean-flow:
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(SYNTH_DIR)

@@ -4,6 +4,8 @@ source flow/settings.tcl
 
 # options that only the layout tool in use takes
 set routed_hold_options {}
+# Nets that an ECO routes again keep to these layers where the layout tool can hold them.
+proc keep_nets_to_layers {nets layers max_length} {}
 if {[file exists tools/layout_options.tcl]} { source tools/layout_options.tcl }
 
 set results_dir $::env(RESULTS_DIR)

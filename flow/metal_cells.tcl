@@ -109,7 +109,7 @@ proc gate {name function pins {near {}}} {
 # nearest one place, so that it fills the clusters there in turn: the last-path logic
 # between the registered decision and the synchronized bits, the held state at the
 # management unit's state and the reply bits at the reply registers. A flop sits by its
-# next-state multiplexer, and a selection beside the registers it selects from.
+# next-state multiplexer.
 
 # the path of a play, loaded into the read sequencer in the cycle before
 set here {dec_played synced_0}
@@ -133,15 +133,19 @@ for {set flow 0} {$flow < $flows} {incr flow} {
     set gate_register(last_b_$flow) "u_merge.gen_state\[$flow\].last_b"
 }
 
-# selection by the request's flow, beside the registers it selects from
+# selection by the request's flow, both kinds beside the synchronized bits, so that the
+# flow index reaches one place
+set synced_place {}
+for {set flow 0} {$flow < $flows} {incr flow} { lappend synced_place synced_$flow }
 proc selection {kind} {
+    set here $::synced_place
     for {set pair 0} {$pair < 4} {incr pair} {
-        gate ${kind}_select0_$pair mux2 [list A0 ${kind}_[expr {2 * $pair}] A1 ${kind}_[expr {2 * $pair + 1}] S flow_0]
+        gate ${kind}_select0_$pair mux2 [list A0 ${kind}_[expr {2 * $pair}] A1 ${kind}_[expr {2 * $pair + 1}] S flow_0] $here
     }
     foreach pair {0 1} {
-        gate ${kind}_select1_$pair mux2 [list A0 ${kind}_select0_[expr {2 * $pair}] A1 ${kind}_select0_[expr {2 * $pair + 1}] S flow_1]
+        gate ${kind}_select1_$pair mux2 [list A0 ${kind}_select0_[expr {2 * $pair}] A1 ${kind}_select0_[expr {2 * $pair + 1}] S flow_1] $here
     }
-    gate ${kind}_selected mux2 [list A0 ${kind}_select1_0 A1 ${kind}_select1_1 S flow_2]
+    gate ${kind}_selected mux2 [list A0 ${kind}_select1_0 A1 ${kind}_select1_1 S flow_2] $here
 }
 selection synced
 
@@ -220,6 +224,18 @@ foreach inst [$block getInsts] {
     }
     set spare_cluster_of($inst) $cluster
     lappend free($function) $inst
+}
+set free(buf) [concat $free(buf) $free(and_or)]
+set free(and_or) {}
+
+# Repeaters are drive-4 buffers first. An AND-OR whose AND inputs stay on their ties passes
+# B1 through, and serves where no buffer is left in reach.
+proc buffer_input {inst} {
+    return [expr {[string match "*buf*" [[$inst getMaster] getName]] ? "A" : "B1"}]
+}
+
+proc weaker {inst} {
+    return [expr {[buffer_input $inst] eq "A" ? 0.0 : $::metal_weak_repeater_cost}]
 }
 
 proc take_spare {function place} {
@@ -318,7 +334,7 @@ proc take_tap_buffer {tap target} {
     foreach inst $::free(buf) {
         set place [centre $inst]
         if {[distance $tap $place] > $::metal_tap_distance} continue
-        set cost [expr {[distance $tap $place] + [distance $place $target]}]
+        set cost [expr {[distance $tap $place] + [distance $place $target] + [weaker $inst]}]
         if {$cost < $best_cost} { set best $inst; set best_cost $cost }
     }
     if {$best eq "" || [distance [centre $best] $target] >= [distance $tap $target]} { return "" }
@@ -353,14 +369,21 @@ foreach name [dict keys $signals] {
     set tapped($name) $best
     set tap_place [centre [[$best getFirstOutput] getInst]]
 
-    # far loads take one buffer beside the tap, so the tapped net gains one short branch
-    if {[distance $tap_place $target] > $metal_tap_distance &&
-        [set buffer [take_tap_buffer $tap_place $target]] ne ""} {
+    # Far loads take one buffer beside the tap, so the tapped net gains one short branch,
+    # and so do loads that would take the tapped net past its fanout limit.
+    set buffer ""
+    if {[distance $tap_place $target] > $metal_tap_distance} {
+        set buffer [take_tap_buffer $tap_place $target]
+    }
+    if {$buffer eq "" && [loads_of $best] + [llength $loads] > $metal_fanout_limit} {
+        set buffer [take_spare buf $tap_place]
+    }
+    if {$buffer ne ""} {
         set net tap_$name
         lappend nets $net
         set net_driver($net) [list $buffer X]
         set net_loads($net) $loads
-        set signal_loads($name) [list [list $buffer A]]
+        set signal_loads($name) [list [list $buffer [buffer_input $buffer]]]
         lappend buffers $buffer
     }
 }
@@ -417,10 +440,10 @@ proc take_repeater {kept_places target} {
     foreach inst $::free(buf) {
         set place [centre $inst]
         if {[tree_length [concat $kept_places [list $place]]] > $::metal_max_length} continue
-        set distance [distance $place $target]
+        set distance [expr {[distance $place $target] + [weaker $inst]}]
         if {$distance < $best_distance} { set best $inst; set best_distance $distance }
     }
-    if {$best eq "" || $best_distance >= [distance [lindex $kept_places 0] $target]} {
+    if {$best eq "" || [distance [centre $best] $target] >= [distance [lindex $kept_places 0] $target]} {
         fail "no free spare buffer within reach of [lindex $kept_places 0] leads towards $target"
     }
     set ::free(buf) [lsearch -all -inline -not -exact $::free(buf) $best]
@@ -430,7 +453,7 @@ proc take_repeater {kept_places target} {
 proc trial_repeaters {driver_place kept far} {
     foreach group $far {
         set buffer [take_repeater [concat [list $driver_place] [load_places $kept]] [mean [load_places $group]]]
-        lappend kept [list $buffer A]
+        lappend kept [list $buffer [buffer_input $buffer]]
     }
 }
 
@@ -464,7 +487,7 @@ for {set k 0} {$k < [llength $nets]} {incr k} {
         set net_driver($repeated) [list $buffer X]
         set net_loads($repeated) $group
         lappend buffers $buffer
-        lappend kept [list $buffer A]
+        lappend kept [list $buffer [buffer_input $buffer]]
     }
     set net_loads($net) $kept
 }
@@ -545,7 +568,9 @@ foreach gate $gates {
 }
 close $changes
 
-# ties and tapped nets routed again
+# The changed nets, ties and tapped nets among them, route again on the lower layers.
+keep_nets_to_layers [lmap name [dict keys $changed_nets] { get_nets [db_name $name] }] \
+    $metal_route_layers $max_wire_length
 global_route -end_incremental -congestion_report_file $reports_dir/metal_congestion.rpt
 
 set destroyed 0

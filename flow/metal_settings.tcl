@@ -14,6 +14,7 @@ set spare_masters {
     nor2  sg13g2_nor2_1
     inv   sg13g2_inv_1
     buf   sg13g2_buf_4
+    and_or sg13g2_a21o_1
 }
 
 # new wires
@@ -24,9 +25,16 @@ set spare_masters {
 # net that they tap take a buffer of their own beside that driver, so the tapped net grows
 # little.
 set metal_max_length 700.0
+
+# A drive-1 AND-OR that passes B1 stands in for a buffer where none is in reach. It counts
+# as this much further away than a buffer would.
+set metal_weak_repeater_cost 150.0
 set metal_tap_distance 300.0
 set metal_fanout_limit 8
 
 # A tapped net is routed again. One that runs above Metal3 counts as this much further from
 # the new loads, so that a net on the lower layers is taken where one lies near.
 set metal_upper_layer_cost 300.0
+
+# the layers of the changed nets
+set metal_route_layers Metal2-Metal3
