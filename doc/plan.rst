@@ -490,12 +490,65 @@ Scan
 ----
 
 Flops are swapped for scan flops after the floorplan and stitched by location into eight
-chains after the first global placement: chains 0 to 5 on ``clk_core`` (about 2,770
-flops each), chain 6 on ``clk_rx_a`` and chain 7 on ``clk_rx_b`` (about 1,350 each). No
+chains after the first global placement: chains 0 to 5 on ``clk_core`` (2,864 or 2,865
+flops each, the 128 spare flops among them), chain 6 on ``clk_rx_a`` and chain 7 on
+``clk_rx_b`` (1,354 each). No
 chain ends on a synchronizer's first stage. In shift mode ``scan_en`` and ``scan_mode``
 are 1, the reset synchronizers are bypassed, the SRAM enables are held off, and the
 clock gates are open through their test enable. The scan ports are gated by
 ``scan_mode``, so in mission mode they carry no timing path across the die.
+
+Spare cells
+-----------
+
+A block that is in silicon takes its functional fixes in metal, so the closed block
+carries spare cells from release 1.2 on. They are placed by their own stage right after
+the first global placement, before the chains are stitched, and take 1% of the
+standard-cell area placed by then (18,696 um2 in 1,152 cells). They go into the units that
+a fix is most likely to touch, in proportion to each unit's cells: the merge selector
+(10 clusters), the counters (6), the flow table and the egress unpacker (4 each), the two
+header parsers (3 each) and the management unit (2). A unit's cells are its registers,
+which keep the unit's name, and every gate whose output reaches them first. Each unit's
+clusters sit at the centres of a k-means split of its placed cells, and none lies in an
+SRAM block, the channel between its rows or an SRAM's halo. Outline, SRAM places, pins and
+the grid are those of release 1.1.
+
+Every cluster holds the same 36 cells, all of them cells that the kit update keeps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_sdfrbpq_1``
+     - 4
+     - registers; clocked by ``clk_core`` through its tree, on a ``clk_core`` scan chain,
+       D tied low and RESET_B tied high
+   * - ``sg13g2_mux2_1``
+     - 6
+     - enables and selections
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 4 each
+     - decodes and masks
+   * - ``sg13g2_a21o_1``
+     - 2
+     - AND-OR
+   * - ``sg13g2_xor2_1``
+     - 1
+     - compare and parity
+   * - ``sg13g2_buf_4``
+     - 3
+     - repeaters for new nets and taps
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 7 and 1
+     - the cluster's ties, each driving at most the cells' fanout limit of 8
+
+Because the spare flops are on their chains from the start, a used spare stays where it is
+in its chain, and a metal fix touches no clock net and no chain. The spare gates are held
+from repair as soon as they are placed, and the flops once the tree reaches them. They add
+0.15 points of utilization (52.50% to 52.65% over the L core at the spare stage, tie cells
+included).
 
 Layout timing
 -------------
