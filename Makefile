@@ -148,7 +148,8 @@ $(ECO_RESULTS)/final.def: $(ECO_RESULTS)/final.odb flow/final_views.tcl
 $(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.def scripts/merge_gds.py
 	$(call merge_gds,$<,$@) 2>&1 | tee $(ECO_LOGS)/gds.log
 
-# every changed instance with its old and new cell; fails on a banned cell left
+# every changed instance with its old and new cell and place; fails on a banned cell left, a
+# moved SRAM or a spare replaced, resized or removed
 ECO_CHANGES = python3 scripts/eco_changes.py --banned $(KIT_UPDATE)/banned_cells.txt
 
 $(ECO_REPORTS)/eco_changes.tsv: $(ECO_RESULTS)/final.odb scripts/eco_changes.py
@@ -156,10 +157,17 @@ $(ECO_REPORTS)/eco_changes.tsv: $(ECO_RESULTS)/final.odb scripts/eco_changes.py
 
 eco-changes: $(ECO_REPORTS)/eco_changes.tsv
 
-# the same on a small list with one banned cell left and an SRAM moved
+# the same on small lists: one with a banned cell left and an SRAM moved, one with spares
+# replaced, resized and removed
+ECO_CASE_BANNED = $(ECO_CHANGES) --start tests/cases/eco_start_cells.tsv --final tests/cases/eco_final_banned.tsv
+ECO_CASE_SPARES = $(ECO_CHANGES) --start tests/cases/eco_start_spares.tsv --final tests/cases/eco_final_spares.tsv
+
 eco-changes-fails: $(KIT_UPDATE)/setRC.tcl
-	$(call expect_fault,$(ECO_CHANGES) --start tests/cases/eco_start_cells.tsv --final tests/cases/eco_final_banned.tsv,u_b is a banned sg13g2_o21ai_1)
-	$(call expect_fault,$(ECO_CHANGES) --start tests/cases/eco_start_cells.tsv --final tests/cases/eco_final_banned.tsv,SRAM u_ram is moved)
+	$(call expect_fault,$(ECO_CASE_BANNED),u_b is a banned sg13g2_o21ai_1)
+	$(call expect_fault,$(ECO_CASE_BANNED),SRAM u_ram is moved)
+	$(call expect_fault,$(ECO_CASE_SPARES),spare spare_00_a21oi_1_0 is replaced)
+	$(call expect_fault,$(ECO_CASE_SPARES),spare spare_00_nand2_1_0 is resized)
+	$(call expect_fault,$(ECO_CASE_SPARES),spare spare_00_buf_4_0 is removed)
 
 # own checks of the ECO database, as for the closed block
 $(ECO_REPORTS)/clock_arrivals_%.tsv: $(ECO_RESULTS)/final.def scripts/clock_arrivals.tcl scripts/extract_routed.tcl
@@ -310,7 +318,7 @@ handoff-reports:
 	$(call model_ports,$(HANDOFF)/closed,,$(SIGNOFF_OUT)/$(DESIGN))
 	$(call model_ports,$(HANDOFF)/eco,$(ECO_ENV),$(SIGNOFF_OUT)/$(DESIGN)_eco)
 	cp $(ECO_REPORTS)/eco_changes.tsv $(HANDOFF)/eco/
-	grep -v '^#' $(ECO_REPORTS)/eco_changes.tsv | cut -f4 | sort | uniq -c > $(HANDOFF)/eco/eco_changes_counts.txt
+	grep -v '^#' $(ECO_REPORTS)/eco_changes.tsv | tail -n +2 | cut -f4 | sort | uniq -c > $(HANDOFF)/eco/eco_changes_counts.txt
 
 handoff-closed: $(RESULTS)/final.gds
 	$(call handoff_views,$(RESULTS),$(HANDOFF)/closed,,$(PLATFORM_VIEWS)/lib)

@@ -76,8 +76,12 @@ Changes by kind
 ---------------
 
 ``make eco`` lists every changed instance in ``build/eco/reports/eco_changes.tsv``, with
-its old and new cell, and the ECO hand-off set carries the list and its counts. Fill cells
-are left out.
+its old and new cell, its old and new place (x and y in um, and the orientation) and every
+kind of change that applies to it, such as ``replaced,moved``. The ECO hand-off set carries
+the list and its counts. Fill and decap cells are left out, as sign-off leaves out cells
+without pins. The check fails on a banned cell left, a moved SRAM, and a spare cell
+(``spare_*``) that was replaced, resized or removed, since the spares are kept for a later
+metal-only change.
 
 .. list-table:: Changes at release 1.1 (runs/release_1_1.rst)
    :header-rows: 1
@@ -103,6 +107,12 @@ are left out.
    * - all
      - 34,337
      -
+
+The list of release 1.1 gave each instance one kind, and only a cell that kept its master
+could count as moved. A cell now counts as moved as sign-off's ``cells_moved`` counts it:
+present before and after, at another place or orientation. On the lists of release 1.1's
+two final DEFs that gives 8,441 moved cells, the figure of sign-off's run, of which 8,293
+were also replaced, 97 also resized and 51 only moved.
 
 The ECO runs on the closed ``final.odb`` in four stages, each with its own checkpoint
 under ``build/eco/results``. ``eco_cells`` replaces the banned cells, legalizes only the

@@ -298,12 +298,12 @@ proc connect_supplies {} {
     global_connect
 }
 
-# cells: master and location by instance name
+# cells: master, location and orientation by instance name
 proc write_cells {file} {
     set stream [open $file w]
     foreach inst [[ord::get_db_block] getInsts] {
         lassign [$inst getLocation] x y
-        puts $stream "[$inst getName]\t[[$inst getMaster] getName]\t$x\t$y"
+        puts $stream "[$inst getName]\t[[$inst getMaster] getName]\t$x\t$y\t[$inst getOrient]"
     }
     close $stream
 }
@@ -312,21 +312,22 @@ proc read_cells {file} {
     set cells [dict create]
     set stream [open $file]
     while {[gets $stream line] >= 0} {
-        lassign [split $line \t] name master x y
-        dict set cells $name [list $master $x $y]
+        lassign [split $line \t] name master x y orient
+        dict set cells $name [list $master $x $y $orient]
     }
     close $stream
     return $cells
 }
 
-# instances that are new, or have another master or place than at the start
+# instances that are new, or have another master, place or orientation than at the start
 proc changed_insts {start} {
     set changed {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
         lassign [$inst getLocation] x y
-        if {![dict exists $start $name] || [dict get $start $name] ne [list [[$inst getMaster] getName] $x $y]} {
+        set now [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+        if {![dict exists $start $name] || [dict get $start $name] ne $now} {
             lappend changed $inst
         }
     }

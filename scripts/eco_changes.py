@@ -1,35 +1,74 @@
 #!/usr/bin/env python3
-"""List every instance that the ECO changed, and refuse a final database with a banned cell
-or a moved SRAM."""
+"""List every instance that the kit update ECO changed, with its old and new place, and refuse
+a final database with a banned cell, a moved SRAM or a changed spare."""
 
 import argparse
 import sys
 
 FILL_PREFIXES = ("sg13g2_fill_", "sg13g2_decap_")
 MACRO_PREFIX = "RM_IHPSG13_"
+SPARE_PREFIX = "spare_"
+KINDS = ("added", "removed", "replaced", "resized", "moved")
+COLUMNS = ("instance", "old_cell", "new_cell", "change",
+           "old_x_um", "old_y_um", "old_orient", "new_x_um", "new_y_um", "new_orient")
 
 
 def read_cells(path):
     cells = {}
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
+            if line.startswith("#"):
+                continue
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 4:
-                raise ValueError(f"{path}:{number}: expected name, master, x, y")
-            name, master, x, y = fields
+            if len(fields) != 5:
+                raise ValueError(f"{path}:{number}: expected name, master, x, y, orientation")
+            name, master, x, y, orient = fields
             if master.startswith(FILL_PREFIXES):
                 continue
-            cells[name] = (master, int(x), int(y))
+            try:
+                cells[name] = (master, int(x), int(y), orient)
+            except ValueError:
+                raise ValueError(f"{path}:{number}: the place is not in database units: {x} {y}")
     if not cells:
         raise ValueError(f"{path}: no cells")
     return cells
 
 
+def kinds_of(old, new, banned):
+    if old is None:
+        return ["added"]
+    if new is None:
+        return ["removed"]
+    kinds = []
+    if old[0] != new[0]:
+        kinds.append("replaced" if old[0] in banned else "resized")
+    if old[1:] != new[1:]:
+        kinds.append("moved")
+    return kinds
+
+
+def place(cell, units):
+    if cell is None:
+        return ["-", "-", "-"]
+    return [f"{cell[1] / units:.3f}", f"{cell[2] / units:.3f}", cell[3]]
+
+
+def count(rows):
+    counts = dict.fromkeys(KINDS, 0)
+    for row in rows:
+        for kind in row["kinds"]:
+            counts[kind] += 1
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--start", required=True, help="cells of the closed database (name, master, x, y)")
+    parser.add_argument("--start", required=True,
+                        help="cells of the closed database (name, master, x, y, orientation)")
     parser.add_argument("--final", required=True, help="cells of the ECO database")
     parser.add_argument("--banned", required=True, help="banned masters, one a line")
+    parser.add_argument("--units", type=int, default=1000,
+                        help="database units per micron (1000 in the kit's technology LEF)")
     parser.add_argument("--out", help="the list of changes, tab-separated")
     args = parser.parse_args()
 
@@ -47,34 +86,42 @@ def main():
 
     rows = []
     for name in sorted(set(start) | set(final)):
-        old = start.get(name)
-        new = final.get(name)
-        if old is None:
-            change = "added"
-        elif new is None:
-            change = "removed"
-        elif old[0] != new[0]:
-            change = "replaced" if old[0] in banned else "resized"
-        elif old[1:] != new[1:]:
-            change = "moved"
-        else:
-            continue
-        rows.append((name, old[0] if old else "-", new[0] if new else "-", change))
+        old, new = start.get(name), final.get(name)
+        kinds = kinds_of(old, new, banned)
+        if kinds:
+            rows.append({"name": name, "old": old, "new": new, "kinds": kinds})
 
-    counts = {}
-    for row in rows:
-        counts[row[3]] = counts.get(row[3], 0) + 1
-    print(f"changed instances: {len(rows)} " +
-          " ".join(f"{kind} {counts[kind]}" for kind in sorted(counts)))
+    # A cell moved as sign-off counts it: present on both sides, at another place or
+    # orientation, whether or not its master changed too.
+    counts = count(rows)
+    both = {kind: sum(row["kinds"] == [kind, "moved"] for row in rows) for kind in ("replaced", "resized")}
+    print(f"changed instances {len(rows)}: " + ", ".join(f"{kind} {counts[kind]}" for kind in KINDS) +
+          f" (replaced and moved {both['replaced']}, resized and moved {both['resized']}, "
+          f"moved only {counts['moved'] - both['replaced'] - both['resized']})")
+    spares = [row for row in rows if row["name"].startswith(SPARE_PREFIX)]
+    spare_counts = count(spares)
+    print(f"spare instances changed {len(spares)}: " + ", ".join(f"{kind} {spare_counts[kind]}" for kind in KINDS))
+
     if args.out:
         with open(args.out, "w") as stream:
-            stream.write("# made by scripts/eco_changes.py: instance, old cell, new cell, change\n")
+            stream.write(f"# Generated by scripts/eco_changes.py from {args.start} and {args.final}; "
+                         "places in um, change lists every kind that applies\n")
+            stream.write("\t".join(COLUMNS) + "\n")
             for row in rows:
-                stream.write("\t".join(row) + "\n")
+                fields = [row["name"], row["old"][0] if row["old"] else "-", row["new"][0] if row["new"] else "-",
+                          ",".join(row["kinds"])]
+                stream.write("\t".join(fields + place(row["old"], args.units) + place(row["new"], args.units)) + "\n")
 
     faults = [f"{name} is a banned {cell[0]}" for name, cell in sorted(final.items()) if cell[0] in banned]
-    faults += [f"SRAM {row[0]} is {row[3]}" for row in rows
-               if row[1].startswith(MACRO_PREFIX) or row[2].startswith(MACRO_PREFIX)]
+    for row in rows:
+        masters = [cell[0] for cell in (row["old"], row["new"]) if cell]
+        if any(master.startswith(MACRO_PREFIX) for master in masters):
+            faults.append(f"SRAM {row['name']} is {' and '.join(row['kinds'])}")
+    # Spares are kept for a later metal-only ECO, so only legalization may touch them.
+    for row in spares:
+        for kind in ("replaced", "resized", "removed"):
+            if kind in row["kinds"]:
+                faults.append(f"spare {row['name']} is {kind}")
     if not any(cell[0].startswith(MACRO_PREFIX) for cell in start.values()):
         faults.append("no SRAM in the start list")
     for fault in faults[:20]:
@@ -82,7 +129,7 @@ def main():
     if faults:
         print(f"FAIL: {len(faults)} faults in the ECO database")
         return 1
-    print("PASS: no banned instance, and every SRAM where it was")
+    print("PASS: no banned instance, every SRAM where it was, no spare replaced, resized or removed")
     return 0
 
 
