@@ -169,6 +169,20 @@ eco-changes-fails: $(KIT_UPDATE)/setRC.tcl
 	$(call expect_fault,$(ECO_CASE_SPARES),spare spare_00_nand2_1_0 is resized)
 	$(call expect_fault,$(ECO_CASE_SPARES),spare spare_00_buf_4_0 is removed)
 
+# The metal ECO's changes against the kit update ECO's layout: pins connected anew, rewired
+# nets and changed masks. Fails on a cell added, removed, resized or moved, and warns on a
+# changed mask outside Metal1 to Metal3.
+METAL_CHANGES = python3 scripts/metal_changes.py --tech-lef $(TECH_LEF)
+METAL_CASE = $(METAL_CHANGES) --before tests/cases/metal_before.def --connections tests/cases/metal_connections.tsv
+
+.PHONY: metal-changes-fails
+
+# the same on a small pair, which passes with a warning for Metal4, and on a copy of its
+# after DEF with one cell moved
+metal-changes-fails:
+	$(METAL_CASE) --after tests/cases/metal_after.def
+	$(call expect_fault,$(METAL_CASE) --after tests/cases/metal_after_moved.def,moved: u_drv)
+
 # own checks of the ECO database, as for the closed block
 $(ECO_REPORTS)/clock_arrivals_%.tsv: $(ECO_RESULTS)/final.def scripts/clock_arrivals.tcl scripts/extract_routed.tcl
 	$(ECO_ENV) CORNER=$* ARRIVALS=$@ $(LAYOUT) scripts/clock_arrivals.tcl > $(ECO_LOGS)/clock_arrivals_$*.log 2>&1
