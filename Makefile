@@ -200,147 +200,6 @@ eco-own-checks: $(ECO_REPORTS)/clock_arrivals_slow.tsv $(ECO_REPORTS)/clock_arri
 	$(ECO_CHANGES) --start $(ECO_REPORTS)/eco_start_cells.tsv --final $(ECO_REPORTS)/eco_final_cells.tsv || status=1; \
 	exit $$status
 
-# hand-off views of the closed block and of the ECO: GDS, LEF abstract of the L, Liberty
-# models and SPEF at each corner, netlist and the standalone constraints, each corner in a
-# session of its own
-HANDOFF ?= build/handoff
-CORNER_NAMES := slow typ fast
-STA ?= sta
-TECH_LEF := $(PLATFORM_VIEWS)/lef/sg13g2_tech.lef
-LEF_LAYERS := --free-layer TopMetal2
-CHECK_LEF = python3 scripts/check_lef.py --tech $(TECH_LEF) $(LEF_LAYERS) \
-            $(foreach layer,Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1,--cover-layer $(layer))
-
-# Liberty of the kit at each corner, for timing the block itself
-CELL_CORNER_slow := slow_1p08V_125C
-CELL_CORNER_typ := typ_1p20V_25C
-CELL_CORNER_fast := fast_1p32V_m40C
-SRAM_CORNER_slow := slow_1p08V_125C
-SRAM_CORNER_typ := typ_1p20V_25C
-SRAM_CORNER_fast := fast_1p32V_m55C
-
-# $(call kit_libs,CELL_LIB_DIR)
-kit_libs = $(foreach corner,$(CORNER_NAMES),--liberty $(corner)=$(1)/sg13g2_stdcell_$(CELL_CORNER_$(corner)).lib \
-           $(foreach master,$(MACRO_MASTERS),--liberty $(corner)=$(PLATFORM_VIEWS)/lib/$(master)_$(SRAM_CORNER_$(corner)).lib))
-
-# Each mode's SDC for the set, with every file it sources inlined and the port budgets'
-# reference pins as the sign-off command's helper picks them on the set's SPEF: once in a
-# session of all three corners, whose pins the SDC takes, and once for each corner alone,
-# as sign-off times. Four sessions at a time.
-# $(call handoff_sdc,RESULTS,OUT,ENV)
-define handoff_sdc
-	rm -f $(2)/*.sdc $(2)/work/arrivals_*
-	for wave in "func:slow_typ_fast shift:slow_typ_fast func:slow func:typ" "func:fast shift:slow shift:typ shift:fast"; do \
-	    jobs=""; \
-	    for session in $$wave; do \
-	        mode=$${session%%:*}; corners=$${session#*:}; name=$${mode}_$$corners; \
-	        $(3) VIEWS_DIR=$(2) MODE=$$mode CORNERS="$${corners//_/ }" OUT=$(2)/work/arrivals_$$name.tsv \
-	            $(STA) -no_splash -exit scripts/handoff_sdc.tcl > $(2)/work/arrivals_$$name.log 2>&1 & \
-	        jobs="$$jobs $$!:$$name"; \
-	    done; \
-	    for job in $$jobs; do \
-	        wait $${job%%:*} || { tail -20 $(2)/work/arrivals_$${job#*:}.log; exit 1; }; \
-	    done; \
-	done
-	for mode in func shift; do \
-	    python3 scripts/handoff_sdc.py --mode $$mode --arrivals $(2)/work/arrivals_$${mode}_*.tsv \
-	        --layout $(1)/final.def --set $(notdir $(2)) --out $(2)/$$mode.sdc || exit 1; \
-	done
-endef
-
-# Both modes read alone in a plain timer, at each corner, on a copy of the set's files. The
-# same check must fail on the committed func.sdc, which sources the rest.
-CHECK_HANDOFF_SDC = python3 scripts/check_handoff_sdc.py --sta $(STA) --jobs 3
-
-# $(call check_handoff_sdc,OUT,CELL_LIB_DIR)
-define check_handoff_sdc
-	$(CHECK_HANDOFF_SDC) $(call kit_libs,$(2)) $(1)
-	rm -rf $(1)/work/committed_sdc && mkdir -p $(1)/work/committed_sdc
-	ln -s $$(realpath $(1))/$(DESIGN).v $$(realpath $(1))/$(DESIGN)_rc_max.spef $(1)/work/committed_sdc/
-	cp constraints/func.sdc $(1)/work/committed_sdc/
-	$(call expect_fault,$(CHECK_HANDOFF_SDC) $(1)/work/committed_sdc --corners slow --modes func \
-	    $(call kit_libs,$(2)),refused: source constraints/environment.sdc)
-endef
-
-# $(call handoff_views,RESULTS,OUT,ENV,CELL_LIB_DIR)
-define handoff_views
-	@mkdir -p $(2)/work $(2)/reports
-	for corner in $(CORNER_NAMES); do \
-	    $(3) RESULTS_DIR=$(1) CORNER=$$corner VIEWS_DIR=$(2) $(LAYOUT) flow/handoff.tcl > $(2)/work/views_$$corner.log 2>&1 \
-	        || { tail -20 $(2)/work/views_$$corner.log; exit 1; }; \
-	done
-	python3 scripts/lef_outline.py --lef $(2)/work/$(DESIGN)_bounding_box.lef --def $(1)/final.def \
-	    --tech $(TECH_LEF) $(LEF_LAYERS) --out $(2)/$(DESIGN).lef
-	$(CHECK_LEF) --lef $(2)/$(DESIGN).lef --def $(1)/final.def
-	$(call expect_fault,$(CHECK_LEF) --lef $(2)/work/$(DESIGN)_bounding_box.lef --def $(1)/final.def,enters the notch)
-	cp $(1)/final.gds $(2)/$(DESIGN).gds
-	$(call handoff_sdc,$(1),$(2),$(3))
-	$(call check_handoff_sdc,$(2),$(4))
-endef
-
-# Each model against the block's own port timing at its corner: the routed netlist on the
-# release run's parasitics, with and without the sign-off derates. Every port's setup and
-# hold must follow the derated block, and its clock to output the plain block, to within
-# MODEL_TOLERANCE ns (Integration notes, Timing views). The same comparison must fail
-# with one output of the slow model moved by twice the tolerance, and with models whose
-# setup and hold arcs lost the derates (the plain block's figures), at the fast corner,
-# where the derates move the receive checks least.
-MODEL_TOLERANCE ?= 0.015
-MODEL_COMPARE = python3 scripts/model_compare.py --tolerance $(MODEL_TOLERANCE)
-
-# $(call model_ports,OUT,ENV,RUN)
-define model_ports
-	for pair in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
-	    corner=$${pair%%:*}; jobs=""; \
-	    for side in block block_plain model; do \
-	        $(2) CORNER=$$corner VIEWS_DIR=$(1) SIDE=$$side BLOCK_SPEF=$(3)/parasitics/$${pair#*:}.spef \
-	            OUT=$(1)/work/ports_$${side}_$$corner.tsv \
-	            $(STA) -no_splash -exit scripts/model_compare.tcl > $(1)/work/ports_$${side}_$$corner.log 2>&1 & \
-	        jobs="$$jobs $$!:$$side"; \
-	    done; \
-	    for job in $$jobs; do \
-	        wait $${job%%:*} || { tail -20 $(1)/work/ports_$${job#*:}_$$corner.log; exit 1; }; \
-	    done; \
-	done
-	$(MODEL_COMPARE) $(1)/work/ports_*.tsv --set $(notdir $(1)) --rst $(1)/reports/model_ports.rst
-	python3 tests/cases/model_offset.py --tsv $(1)/work/ports_model_slow.tsv --port out_valid \
-	    --check clock_to_output_max --tolerance $(MODEL_TOLERANCE) --out $(1)/work/planted/ports_model_slow.tsv
-	$(call expect_fault,$(MODEL_COMPARE) $$(ls $(1)/work/ports_*.tsv | grep -v ports_model_slow.tsv) \
-	    $(1)/work/planted/ports_model_slow.tsv --set $(notdir $(1)),slow: out_valid clock_to_output_max)
-	python3 tests/cases/model_lost_derate.py --plain $(1)/work/ports_block_plain_*.tsv --out $(1)/work/lost_derate
-	$(call expect_fault,$(MODEL_COMPARE) $(1)/work/ports_block_*.tsv $(1)/work/lost_derate/ports_model_*.tsv \
-	    --set $(notdir $(1)),fast: rx_a_)
-endef
-
-.PHONY: handoff handoff-closed handoff-eco handoff-reports
-handoff: handoff-closed handoff-eco handoff-reports
-
-# reports of each level's release run: verdict lines with the DRC, LVS and IR-drop results,
-# timing reports of every mode and corner with the worst paths, IR drop of each rail, the
-# models' port timing against the block's, and for the ECO its list of changed instances
-handoff-reports:
-	for pair in closed:$(DESIGN) eco:$(DESIGN)_eco; do \
-	    run=$(SIGNOFF_OUT)/$${pair#*:}; out=$(HANDOFF)/$${pair%%:*}/reports; \
-	    test -f $$run/report.json || { echo "no sign-off run in $$run"; exit 1; }; \
-	    mkdir -p $$out/timing $$out/ir; \
-	    cp $$run/report.json $$out/; \
-	    python3 scripts/signoff_summary.py $$run --log $$run.log --out $$out/summary.txt || exit 1; \
-	    python3 scripts/worst_paths.py $${pair%%:*}=$$run --rst $$out/worst_paths.rst > $$out/worst_paths.txt || exit 1; \
-	    timing=$$(realpath $$out/timing); \
-	    (cd $$run/timing && find . -name '*.rpt' -exec cp --parents -t $$timing {} +) || exit 1; \
-	    cp $$run/ir/*.log $$run/ir/*.csv $$out/ir/ || exit 1; \
-	done
-	$(call model_ports,$(HANDOFF)/closed,,$(SIGNOFF_OUT)/$(DESIGN))
-	$(call model_ports,$(HANDOFF)/eco,$(ECO_ENV),$(SIGNOFF_OUT)/$(DESIGN)_eco)
-	cp $(ECO_REPORTS)/eco_changes.tsv $(HANDOFF)/eco/
-	grep -v '^#' $(ECO_REPORTS)/eco_changes.tsv | tail -n +2 | cut -f4 | sort | uniq -c > $(HANDOFF)/eco/eco_changes_counts.txt
-
-handoff-closed: $(RESULTS)/final.gds
-	$(call handoff_views,$(RESULTS),$(HANDOFF)/closed,,$(PLATFORM_VIEWS)/lib)
-
-handoff-eco: $(ECO_RESULTS)/final.gds
-	$(call handoff_views,$(ECO_RESULTS),$(HANDOFF)/eco,$(ECO_ENV),$(KIT_UPDATE)/lib)
-
 # Metal-only functional ECO: the patches in eco/ (RTL, bench, model and the interface
 # description) applied to a copy of the released sources, with its own design JSON. The
 # released RTL stays as it is, so make still rebuilds the closed database from it.
@@ -443,11 +302,12 @@ power-sources: $(RESULTS)/final.def
 	python3 scripts/power_sources.py --def $< --config signoff/$(DESIGN).common.toml --pitch $(TM2_PITCH)
 
 # sign-off of the finished layout, built from the sources, with the own checks, then the kit
-# update ECO on that layout and its own checks, then the release runs of both levels, each
-# in its own folder, and the hand-off. The release runs go one after the other: side by side
-# on 7 cores each they needed 47.7 GB of memory and 8.2 GB of swap (runs/release_first.rst),
-# over the machine's 47 GB, since each run's own process grows to 16.5 GB and each DRC rule
-# part is a KLayout process of up to 7.3 GB.
+# update ECO on that layout and its own checks, the metal-only ECO on the kit update's layout,
+# then the release runs of the three levels, each in its own folder, and the hand-off. The
+# release runs go one after the other: side by side on 7 cores each they needed 47.7 GB of
+# memory and 8.2 GB of swap (runs/release_first.rst), over the machine's 47 GB, since each
+# run's own process grows to 16.5 GB and each DRC rule part is a KLayout process of up to
+# 7.3 GB.
 SIGNOFF_THREADS ?= 14
 SIGNOFF_OUT ?= build/signoff
 
@@ -458,6 +318,7 @@ signoff: layout
 	$(MAKE) scan-shift scan-shift-fails xprop xprop-fails || status=1; \
 	$(MAKE) eco equivalence-eco eco-changes-fails eco-own-checks || status=1; \
 	$(MAKE) scan-shift xprop-netlist NETLIST=$(ECO_RESULTS)/final.v SIM_WORK=build/sim-eco || status=1; \
+	$(MAKE) metal metal-changes-fails || status=1; \
 	$(MAKE) release-runs || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
@@ -468,12 +329,197 @@ signoff: layout
 release-runs:
 	@mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	for name in $(DESIGN) $(DESIGN)_eco; do \
+	for name in $(DESIGN) $(DESIGN)_eco $(DESIGN)_metal_eco; do \
 	    signoff run signoff/$$name.toml --release -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$$name \
 	        > $(SIGNOFF_OUT)/$$name.log 2>&1 || status=1; \
 	    tail -n 1 $(SIGNOFF_OUT)/$$name.log; \
 	done; \
 	exit $$status
+
+# Hand-off sets, one a level: the block as closed, after the kit update ECO and after the
+# metal-only ECO. Each holds the GDS, the LEF abstract of the L, Liberty models and SPEF at
+# each corner (each corner in a session of its own), the routed netlist, the standalone
+# constraints, the reports of its release run and, for the two ECOs, their change list. The
+# scratch files of a set stay in HANDOFF_WORK, so a set holds only what is handed over.
+HANDOFF ?= build/handoff
+HANDOFF_WORK ?= build/handoff-work
+HANDOFF_SETS ?= closed eco metal
+CORNER_NAMES := slow typ fast
+STA ?= sta
+
+# layout, environment, cell Liberty and release run of each set
+SET_RESULTS_closed = $(RESULTS)
+SET_ENV_closed =
+SET_LIB_closed = $(PLATFORM_VIEWS)/lib
+SET_RUN_closed = $(SIGNOFF_OUT)/$(DESIGN)
+SET_RESULTS_eco = $(ECO_RESULTS)
+SET_ENV_eco = $(ECO_ENV)
+SET_LIB_eco = $(KIT_UPDATE)/lib
+SET_RUN_eco = $(SIGNOFF_OUT)/$(DESIGN)_eco
+SET_RESULTS_metal = $(METAL_RESULTS)
+SET_ENV_metal = $(METAL_ENV)
+SET_LIB_metal = $(KIT_UPDATE)/lib
+SET_RUN_metal = $(SIGNOFF_OUT)/$(DESIGN)_metal_eco
+
+TECH_LEF := $(PLATFORM_VIEWS)/lef/sg13g2_tech.lef
+LEF_LAYERS := --free-layer TopMetal2
+CHECK_LEF = python3 scripts/check_lef.py --tech $(TECH_LEF) $(LEF_LAYERS) \
+            $(foreach layer,Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1,--cover-layer $(layer))
+
+# Liberty of the kit at each corner, for timing the block itself
+CELL_CORNER_slow := slow_1p08V_125C
+CELL_CORNER_typ := typ_1p20V_25C
+CELL_CORNER_fast := fast_1p32V_m40C
+SRAM_CORNER_slow := slow_1p08V_125C
+SRAM_CORNER_typ := typ_1p20V_25C
+SRAM_CORNER_fast := fast_1p32V_m55C
+
+# $(call kit_libs,CELL_LIB_DIR)
+kit_libs = $(foreach corner,$(CORNER_NAMES),--liberty $(corner)=$(1)/sg13g2_stdcell_$(CELL_CORNER_$(corner)).lib \
+           $(foreach master,$(MACRO_MASTERS),--liberty $(corner)=$(PLATFORM_VIEWS)/lib/$(master)_$(SRAM_CORNER_$(corner)).lib))
+
+# Each mode's SDC for the set, with every file it sources inlined and the port budgets'
+# reference pins as the sign-off command's helper picks them on the set's SPEF: once in a
+# session of all three corners, whose pins the SDC takes, and once for each corner alone,
+# as sign-off times. Four sessions at a time.
+# $(call handoff_sdc,RESULTS,OUT,WORK,ENV)
+define handoff_sdc
+	rm -f $(2)/*.sdc $(3)/arrivals_*
+	for wave in "func:slow_typ_fast shift:slow_typ_fast func:slow func:typ" "func:fast shift:slow shift:typ shift:fast"; do \
+	    jobs=""; \
+	    for session in $$wave; do \
+	        mode=$${session%%:*}; corners=$${session#*:}; name=$${mode}_$$corners; \
+	        $(4) VIEWS_DIR=$(2) WORK_DIR=$(3) MODE=$$mode CORNERS="$${corners//_/ }" OUT=$(3)/arrivals_$$name.tsv \
+	            $(STA) -no_splash -exit scripts/handoff_sdc.tcl > $(3)/arrivals_$$name.log 2>&1 & \
+	        jobs="$$jobs $$!:$$name"; \
+	    done; \
+	    for job in $$jobs; do \
+	        wait $${job%%:*} || { tail -20 $(3)/arrivals_$${job#*:}.log; exit 1; }; \
+	    done; \
+	done
+	for mode in func shift; do \
+	    python3 scripts/handoff_sdc.py --mode $$mode --arrivals $(3)/arrivals_$${mode}_*.tsv \
+	        --layout $(1)/final.def --set $(notdir $(2)) --out $(2)/$$mode.sdc || exit 1; \
+	done
+endef
+
+# Both modes read alone in a plain timer, at each corner, on a copy of the set's files. The
+# same check must fail on the committed func.sdc, which sources the rest.
+CHECK_HANDOFF_SDC = python3 scripts/check_handoff_sdc.py --sta $(STA) --jobs 3
+
+# $(call check_handoff_sdc,OUT,WORK,CELL_LIB_DIR)
+define check_handoff_sdc
+	$(CHECK_HANDOFF_SDC) $(call kit_libs,$(3)) $(1)
+	rm -rf $(2)/committed_sdc && mkdir -p $(2)/committed_sdc
+	ln -s $$(realpath $(1))/$(DESIGN).v $$(realpath $(1))/$(DESIGN)_rc_max.spef $(2)/committed_sdc/
+	cp constraints/func.sdc $(2)/committed_sdc/
+	$(call expect_fault,$(CHECK_HANDOFF_SDC) $(2)/committed_sdc --corners slow --modes func \
+	    $(call kit_libs,$(3)),refused: source constraints/environment.sdc)
+endef
+
+# $(call handoff_views,RESULTS,OUT,WORK,ENV,CELL_LIB_DIR)
+define handoff_views
+	@mkdir -p $(2)/reports $(3)
+	for corner in $(CORNER_NAMES); do \
+	    $(4) RESULTS_DIR=$(1) CORNER=$$corner VIEWS_DIR=$(2) WORK_DIR=$(3) $(LAYOUT) flow/handoff.tcl \
+	        > $(3)/views_$$corner.log 2>&1 || { tail -20 $(3)/views_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/lef_outline.py --lef $(3)/$(DESIGN)_bounding_box.lef --def $(1)/final.def \
+	    --tech $(TECH_LEF) $(LEF_LAYERS) --out $(2)/$(DESIGN).lef
+	$(CHECK_LEF) --lef $(2)/$(DESIGN).lef --def $(1)/final.def
+	$(call expect_fault,$(CHECK_LEF) --lef $(3)/$(DESIGN)_bounding_box.lef --def $(1)/final.def,enters the notch)
+	cp $(1)/final.gds $(2)/$(DESIGN).gds
+	$(call handoff_sdc,$(1),$(2),$(3),$(4))
+	$(call check_handoff_sdc,$(2),$(3),$(5))
+endef
+
+# $(call handoff_set,SET)
+handoff_set = $(call handoff_views,$(SET_RESULTS_$(1)),$(HANDOFF)/$(1),$(HANDOFF_WORK)/$(1),$(SET_ENV_$(1)),$(SET_LIB_$(1)))
+
+# Each model against the block's own port timing at its corner: the routed netlist on the
+# release run's parasitics, with and without the sign-off derates. Every port's setup and
+# hold must follow the derated block, and its clock to output the plain block, to within
+# MODEL_TOLERANCE ns (Integration notes, Timing views). The same comparison must fail
+# with one output of the slow model moved by twice the tolerance, and with models whose
+# setup and hold arcs lost the derates (the plain block's figures), at the fast corner,
+# where the derates move the receive checks least.
+MODEL_TOLERANCE ?= 0.015
+MODEL_COMPARE = python3 scripts/model_compare.py --tolerance $(MODEL_TOLERANCE)
+
+# $(call model_ports,OUT,WORK,ENV,RUN)
+define model_ports
+	for pair in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+	    corner=$${pair%%:*}; jobs=""; \
+	    for side in block block_plain model; do \
+	        $(3) CORNER=$$corner VIEWS_DIR=$(1) WORK_DIR=$(2) SIDE=$$side BLOCK_SPEF=$(4)/parasitics/$${pair#*:}.spef \
+	            OUT=$(2)/ports_$${side}_$$corner.tsv \
+	            $(STA) -no_splash -exit scripts/model_compare.tcl > $(2)/ports_$${side}_$$corner.log 2>&1 & \
+	        jobs="$$jobs $$!:$$side"; \
+	    done; \
+	    for job in $$jobs; do \
+	        wait $${job%%:*} || { tail -20 $(2)/ports_$${job#*:}_$$corner.log; exit 1; }; \
+	    done; \
+	done
+	$(MODEL_COMPARE) $(2)/ports_*.tsv --set $(notdir $(1)) --rst $(1)/reports/model_ports.rst
+	python3 tests/cases/model_offset.py --tsv $(2)/ports_model_slow.tsv --port out_valid \
+	    --check clock_to_output_max --tolerance $(MODEL_TOLERANCE) --out $(2)/planted/ports_model_slow.tsv
+	$(call expect_fault,$(MODEL_COMPARE) $$(ls $(2)/ports_*.tsv | grep -v ports_model_slow.tsv) \
+	    $(2)/planted/ports_model_slow.tsv --set $(notdir $(1)),slow: out_valid clock_to_output_max)
+	python3 tests/cases/model_lost_derate.py --plain $(2)/ports_block_plain_*.tsv --out $(2)/lost_derate
+	$(call expect_fault,$(MODEL_COMPARE) $(2)/ports_block_*.tsv $(2)/lost_derate/ports_model_*.tsv \
+	    --set $(notdir $(1)),fast: rx_a_)
+endef
+
+# Reports of a set's release run: verdict lines with the DRC, LVS and IR-drop results,
+# timing reports of every mode and corner with the worst paths, IR drop of each rail, and
+# the models' port timing against the block's. The ECO sets add their change lists.
+# $(call set_reports,SET)
+define set_reports
+	test -f $(SET_RUN_$(1))/report.json || { echo "no sign-off run in $(SET_RUN_$(1))"; exit 1; }
+	mkdir -p $(HANDOFF)/$(1)/reports/timing $(HANDOFF)/$(1)/reports/ir $(HANDOFF_WORK)/$(1)
+	cp $(SET_RUN_$(1))/report.json $(HANDOFF)/$(1)/reports/
+	python3 scripts/signoff_summary.py $(SET_RUN_$(1)) --log $(SET_RUN_$(1)).log --out $(HANDOFF)/$(1)/reports/summary.txt
+	python3 scripts/worst_paths.py $(1)=$(SET_RUN_$(1)) --rst $(HANDOFF)/$(1)/reports/worst_paths.rst \
+	    > $(HANDOFF)/$(1)/reports/worst_paths.txt
+	timing=$$(realpath $(HANDOFF)/$(1)/reports/timing) && cd $(SET_RUN_$(1))/timing && \
+	    find . -name '*.rpt' -exec cp --parents -t $$timing {} +
+	cp $(SET_RUN_$(1))/ir/*.log $(SET_RUN_$(1))/ir/*.csv $(HANDOFF)/$(1)/reports/ir/
+	$(call model_ports,$(HANDOFF)/$(1),$(HANDOFF_WORK)/$(1),$(SET_ENV_$(1)),$(SET_RUN_$(1)))
+	$(set_changes_$(1))
+endef
+
+# every changed instance of the kit update ECO, with its counts by kind
+define set_changes_eco
+	$(ECO_CHANGES) --start $(ECO_REPORTS)/eco_start_cells.tsv --final $(ECO_REPORTS)/eco_final_cells.tsv \
+	    --out $(HANDOFF)/eco/eco_changes.tsv
+	grep -v '^#' $(HANDOFF)/eco/eco_changes.tsv | tail -n +2 | cut -f4 | sort | uniq -c > $(HANDOFF)/eco/eco_changes_counts.txt
+endef
+
+# The metal ECO's connections, rewired nets and masks. The same check must fail on a copy
+# of the metal ECO's DEF with one cell moved.
+define set_changes_metal
+	$(METAL_CHANGES) --before $(ECO_RESULTS)/final.def --after $(METAL_RESULTS)/final.def \
+	    --connections $(METAL_REPORTS)/metal_connections.tsv --out $(HANDOFF)/metal/metal_changes.rst
+	python3 tests/cases/make_metal_cases.py --def $(METAL_RESULTS)/final.def --out $(HANDOFF_WORK)/metal/final_moved.def
+	$(call expect_fault,$(METAL_CHANGES) --before $(ECO_RESULTS)/final.def --after $(HANDOFF_WORK)/metal/final_moved.def \
+	    --connections $(METAL_REPORTS)/metal_connections.tsv,FAULT moved: )
+endef
+
+.PHONY: handoff handoff-reports $(addprefix handoff-,$(HANDOFF_SETS)) $(addprefix handoff-reports-,$(HANDOFF_SETS))
+handoff: $(addprefix handoff-,$(HANDOFF_SETS)) handoff-reports
+handoff-reports: $(addprefix handoff-reports-,$(HANDOFF_SETS))
+
+$(addprefix handoff-reports-,$(HANDOFF_SETS)): handoff-reports-%:
+	$(call set_reports,$*)
+
+handoff-closed: $(RESULTS)/final.gds
+	$(call handoff_set,closed)
+
+handoff-eco: $(ECO_RESULTS)/final.gds
+	$(call handoff_set,eco)
+
+handoff-metal: $(METAL_RESULTS)/final.gds
+	$(call handoff_set,metal)
 
 # pictures: floorplan and placement of the build, the placement density of the finished block
 # for the run records, and the routed block for the README

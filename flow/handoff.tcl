@@ -5,7 +5,8 @@
 source flow/common.tcl
 set corner $::env(CORNER)
 set views_dir $::env(VIEWS_DIR)
-file mkdir $views_dir $views_dir/work
+set work_dir $::env(WORK_DIR)
+file mkdir $views_dir $work_dir
 
 # The kit update ECO's layout is timed with the updated views.
 set layer_rc_file $platform_dir/setRC.tcl
@@ -28,7 +29,7 @@ read_modes
 # As in sign-off, the slow corner is timed with maximum RC and the fast corner with minimum
 # RC (settings.tcl), from the same extraction of the final DEF.
 set spef $views_dir/${design}_rc_[lindex $rc_corner($corner) 0].spef
-set nominal $views_dir/work/${design}_nominal_$corner.spef
+set nominal $work_dir/${design}_nominal_$corner.spef
 extract_routed $rcx_rules $results_dir/final.def $nominal
 scale_spef $nominal $corner $spef
 file delete $nominal
@@ -39,6 +40,6 @@ write_timing_model -scene func_$corner -library_name ${design}_$corner $views_di
 # The stock abstract blocks every occupied layer over the bounding box, notch included.
 # make handoff turns it into the L with scripts/lef_outline.py.
 if {$corner eq "typ"} {
-    write_abstract_lef -bloat_occupied_layers $views_dir/work/${design}_bounding_box.lef
+    write_abstract_lef -bloat_occupied_layers $work_dir/${design}_bounding_box.lef
     write_verilog -remove_cells $fill_cells $views_dir/$design.v
 }

@@ -1,7 +1,8 @@
 # Reference pin of each clock's port budgets, as the sign-off command's SDC helper picks it
 # on a hand-off set's own SPEF, for scripts/handoff_sdc.py. Run by OpenSTA from the
 # project's root:
-#   VIEWS_DIR=build/handoff/closed MODE=func CORNERS="slow typ fast" OUT=x.tsv sta -exit scripts/handoff_sdc.tcl
+#   VIEWS_DIR=build/handoff/closed WORK_DIR=build/handoff-work/closed MODE=func CORNERS="slow typ fast" OUT=x.tsv
+#   sta -exit scripts/handoff_sdc.tcl
 
 source flow/settings.tcl
 if {[info exists ::env(KIT_UPDATE)]} {
@@ -10,6 +11,7 @@ if {[info exists ::env(KIT_UPDATE)]} {
     set corner_libs(fast) [lreplace $corner_libs(fast) 0 0 $::env(KIT_UPDATE)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 }
 set views_dir $::env(VIEWS_DIR)
+set work_dir $::env(WORK_DIR)
 set mode $::env(MODE)
 set corners $::env(CORNERS)
 array set rc_corner {slow max typ nominal fast min}
@@ -23,7 +25,7 @@ link_design $design
 
 # The helper measures every scene of the session, so the scenes must exist before the SDC
 # is read. A first read of an empty file creates the mode for them.
-set empty [file join $views_dir work empty_${mode}_[join $corners _].sdc]
+set empty [file join $work_dir empty_${mode}_[join $corners _].sdc]
 close [open $empty w]
 read_sdc -mode $mode $empty
 foreach corner $corners {
@@ -36,7 +38,7 @@ set ::clock_tree_built 1
 read_sdc -mode $mode constraints/$mode.sdc
 
 # the reference pins that the port delays now hold
-set written [file join $views_dir work ${mode}_[join $corners _]_as_read.sdc]
+set written [file join $work_dir ${mode}_[join $corners _]_as_read.sdc]
 write_sdc -no_timestamp $written
 set stream [open $written]
 set text [read $stream]

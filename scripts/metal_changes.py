@@ -380,6 +380,8 @@ def net_layers(wires, net, layers):
 
 
 def list_table(title, header, rows, widths):
+    if not rows:
+        return ["None.", ""]
     lines = [f".. list-table:: {title}", "   :header-rows: 1", f"   :widths: {' '.join(map(str, widths))}", ""]
     for row in [header] + rows:
         for column, cell in enumerate(row):

@@ -1,7 +1,7 @@
 # Port timing of the routed block and of its Liberty model at one corner, under the same
 # plain port constraints, for scripts/model_compare.py. Run by OpenSTA:
-#   CORNER=slow VIEWS_DIR=build/handoff/closed SIDE=block|block_plain|model BLOCK_SPEF=run/parasitics/x.spef
-#   OUT=x.tsv sta -exit scripts/model_compare.tcl
+#   CORNER=slow VIEWS_DIR=build/handoff/closed WORK_DIR=build/handoff-work/closed SIDE=block|block_plain|model
+#   BLOCK_SPEF=run/parasitics/x.spef OUT=x.tsv sta -exit scripts/model_compare.tcl
 
 source flow/settings.tcl
 if {[info exists ::env(KIT_UPDATE)]} {
@@ -22,7 +22,7 @@ if {$side in {block block_plain}} {
     read_spef $::env(BLOCK_SPEF)
 } else {
     read_liberty $views_dir/${design}_$corner.lib
-    set wrapper $views_dir/work/model_top_$corner.v
+    set wrapper $::env(WORK_DIR)/model_top_$corner.v
     set netlist [open $views_dir/$design.v]
     set stream [open $wrapper w]
     puts $stream "module model_top ("
