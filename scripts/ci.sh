@@ -44,6 +44,13 @@ step floorplan_refuses_bad_input make check-floorplan-fails
 step reset_domains make check-reset-domains
 step reset_domains_refuses_bad_input make check-reset-domains-fails
 
+# The metal ECO's function checks take the flow's eight threads once its steps are done,
+# while the function run above goes on. Its configuration reads the kit update's Liberty,
+# which make kit-update writes in a second.
+step patched    make patched kit-update
+step function_metal signoff run signoff/waitara_sps_metal_eco.toml -j 8 --out build/ci/signoff-metal \
+  --only lock,design,bench
+
 echo "== function: signoff run --only lock,design,bench,coverage,mutants"
 if wait "$function_pid"; then
   passed=$((passed + 1))
