@@ -1,10 +1,47 @@
 Integration notes
 =================
 
-Waitara-SPS is delivered as one flat hard block, ``waitara_sps``, in two sets: the block
-as closed, and the block after the kit-update ECO (doc/eco.rst). A chip built with the
-updated kit must take the ECO set. Both sets have the same outline, pins, SRAM places and
-power grid, so the chip's floorplan does not depend on the choice.
+Waitara-SPS is delivered as one flat hard block, ``waitara_sps``, in three sets: the
+block as closed, the block after the kit-update ECO (doc/eco.rst), and the block after a
+metal-only functional ECO on the kit-update ECO's layout. The three sets have the same
+outline, pins, SRAM places and power grid, so the chip's floorplan does not depend on the
+choice.
+
+Hand-off sets
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Set
+     - Folder
+     - Take it for
+   * - closed
+     - ``build/handoff/closed``
+     - a chip on the original kit
+   * - kit-update ECO
+     - ``build/handoff/eco``
+     - a chip on the updated kit, with the function of the released RTL
+   * - metal-only ECO
+     - ``build/handoff/metal``
+     - a chip on the updated kit that needs the flow's service state in reply byte 23 of
+       a flow counter read (*Waitara-SPS interface* as patched for the metal ECO, Commands)
+
+The metal set is the kit-update ECO's layout with spare cells connected to build the new
+function. Every cell keeps its master, place and orientation (the spare flops that were
+used take their registers' names), and only the wiring on Metal1 to Metal3 and their vias
+is meant to change. A chip that placed the ECO set can therefore take the metal set
+without a change to its floorplan, but it must time the block again with the metal set's
+models. These and the SDC are written and checked as for the other sets, on the metal
+set's own layout, with the updated kit's Liberty.
+
+Its list of changes (``metal_changes.rst``) names every pin that was connected anew, with
+its spare cluster and its old and new net, every net whose wiring changed, with its routed
+length per layer before and after, and every mask that changed. ``make handoff`` stops if
+a cell was added, removed, resized or moved against the kit-update ECO's DEF, and the
+check is seen to fail on a copy of the metal DEF with one cell moved. A changed mask above
+Metal3 gives a warning in the list, and the release record must say why it changed.
 
 Outline and pins
 ----------------
@@ -195,9 +232,13 @@ this check on its first ``source``.
 Sign-off state and DRC
 ----------------------
 
-Both sets are signed off: ``signoff run signoff/waitara_sps.toml --release`` and
-``signoff run signoff/waitara_sps_eco.toml --release`` each end in SIGNOFF PASS on the
-layouts that ``make`` builds, at release 1.1 (runs/release_1_1.rst) as at release 1.0.
+The closed and kit-update ECO sets are signed off: ``signoff run
+signoff/waitara_sps.toml --release`` and ``signoff run signoff/waitara_sps_eco.toml
+--release`` each end in SIGNOFF PASS on the layouts that ``make`` builds, at release 1.1
+(runs/release_1_1.rst) as at release 1.0. The metal set's sign-off configuration is
+``signoff/waitara_sps_metal_eco.toml``, which also holds the cells' masters and places,
+the pins, the clock trees and the layers from Metal4 to TopMetal1 to the kit-update ECO's
+DEF. Its release run has not been made yet.
 
 The DRC of those release runs is the kit's main KLayout rule deck (its front-end,
 back-end and well parts) on the whole GDS, with no marker. The SRAMs are the kit's black
@@ -217,7 +258,12 @@ and the latch-up rule LU.c, and ended with no marker, on all four GDS files
 Views handed over
 -----------------
 
-``make handoff`` writes ``build/handoff/closed`` and ``build/handoff/eco``.
+``make handoff`` writes ``build/handoff/closed``, ``build/handoff/eco`` and
+``build/handoff/metal``, one target a set (``handoff-closed``, ``handoff-eco``,
+``handoff-metal``) and ``handoff-reports`` for the reports of the release runs. A set
+holds only the files below. The scratch files of each set (extractions, timer sessions,
+the router's bounding-box abstract and the planted faults) are kept in
+``build/handoff-work``.
 
 .. list-table::
    :header-rows: 1
@@ -247,5 +293,8 @@ Views handed over
    * - ``reports/model_ports.rst``
      - the models' port timing against the block's, as checked
    * - ``eco_changes.tsv``, ``eco_changes_counts.txt``
-     - ECO set only: every changed instance with its old and new cell, and the counts by
-       kind
+     - kit-update ECO set only: every changed instance with its old and new cell, its old
+       and new place and every kind of change that applies (*Kit update ECO*, Changes by kind),
+       and the counts by kind
+   * - ``metal_changes.rst``
+     - metal set only: pins connected anew, rewired nets and changed masks, as above
