@@ -10,12 +10,13 @@ check_macros
 set antennas [check_antennas -report_file $reports_dir/metal_antenna.rpt]
 if {$antennas} { fail "$antennas nets break the antenna rules" }
 
-# every cell as it was: the same masters in the same places, whatever their names now
+# every cell as it was: the same masters in the same places and orientations, whatever
+# their names now
 set before {}
 dict for {name cell} [read_cells $reports_dir/metal_start_cells.tsv] { lappend before [join $cell " "] }
 set after {}
 foreach inst [[ord::get_db_block] getInsts] {
-    lappend after "[[$inst getMaster] getName] [join [$inst getLocation] { }]"
+    lappend after "[[$inst getMaster] getName] [join [$inst getLocation] { }] [$inst getOrient]"
 }
 if {[lsort $before] ne [lsort $after]} { fail "a cell was added, removed, resized or moved" }
 puts "cells as at the start: [llength $after]"
