@@ -71,8 +71,9 @@ proc upper_layers {net} {
 }
 
 # the change
-# Existing signals are the Q of a register or the net on a named pin. Each gate is a spare
-# of the named function, with its inputs given by pin.
+# Existing signals are the Q of a register or the net on a named pin, where a second pin
+# that carries the same value may give another net to tap. Each gate is a spare of the
+# named function, with its inputs given by pin.
 set signals [dict create \
     next_valid   {q u_merge.next_valid} \
     next_path_b  {q u_merge.next_path_b} \
@@ -85,9 +86,9 @@ set signals [dict create \
     state_1      {q u_mgmt.state[1]} \
     read_q       {q u_mgmt.read_q} \
     opcode_0     {pin u_egress.reply_held[160] D} \
-    flow_0       {pin u_egress.reply_held[168] D} \
-    flow_1       {pin u_egress.reply_held[169] D} \
-    flow_2       {pin u_egress.reply_held[170] D} \
+    flow_0       {pin u_egress.reply_held[168] D u_egress.reply_flow_held[0] D} \
+    flow_1       {pin u_egress.reply_held[169] D u_egress.reply_flow_held[1] D} \
+    flow_2       {pin u_egress.reply_held[170] D u_egress.reply_flow_held[2] D} \
     reply_held_0 {pin u_egress.reply_held[184] D} \
     reply_held_1 {pin u_egress.reply_held[185] D}]
 set flows 0
@@ -187,17 +188,25 @@ foreach {name rtl} [array get gate_register] {
 }
 
 # existing signals
-proc signal_net {name} {
-    lassign [dict get $::signals $name] kind inst_name pin
-    set inst [find_inst $inst_name]
-    set iterm [$inst findITerm [expr {$kind eq "q" ? "Q" : $pin}]]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { fail "$inst_name has nothing on [$iterm getMTerm] " }
-    return $net
+proc signal_nets {name} {
+    set spec [dict get $::signals $name]
+    set nets {}
+    if {[lindex $spec 0] eq "q"} {
+        set pins [list [lindex $spec 1] Q]
+    } else {
+        set pins [lrange $spec 1 end]
+    }
+    foreach {inst_name pin} $pins {
+        set net [[[find_inst $inst_name] findITerm $pin] getNet]
+        if {$net eq "NULL"} { fail "$inst_name has nothing on $pin" }
+        lappend nets $net
+    }
+    return $nets
 }
 
 foreach name [dict keys $signals] {
-    set net [signal_net $name]
+    set signal_alternatives($name) [signal_nets $name]
+    set net [lindex $signal_alternatives($name) 0]
     set signal_net($name) $net
     set driver [$net getFirstOutput]
     set signal_place($name) [centre [expr {$driver ne "NULL" ? [$driver getInst] : [find_inst [lindex [dict get $signals $name] 1]]}]]
@@ -347,7 +356,7 @@ foreach name [dict keys $signals] {
     set loads $signal_loads($name)
     if {![llength $loads]} continue
     set target [mean [load_places $loads]]
-    set candidates [list $signal_net($name)]
+    set candidates [lsort -unique $signal_alternatives($name)]
     for {set k 0} {$k < [llength $candidates]} {incr k} {
         foreach iterm [[lindex $candidates $k] getITerms] {
             if {[$iterm isOutputSignal]} continue
@@ -563,14 +572,22 @@ foreach gate $gates {
     }
     if {$best eq ""} { fail "no leaf of the core reset has room for $gate" }
     reconnect $inst RESET_B $best
-    puts $changes [join [list [$inst getName] [[$inst getMaster] getName] $spare_cluster_of($inst) name [$inst getName] $gate_name($gate)] \t]
+    puts $changes [join [list [$inst getName] [[$inst getMaster] getName] $spare_cluster_of($inst) name [$inst getName] [db_name $gate_name($gate)]] \t]
     $inst rename [db_name $gate_name($gate)]
 }
 close $changes
 
-# The changed nets, ties and tapped nets among them, route again on the lower layers.
-keep_nets_to_layers [lmap name [dict keys $changed_nets] { get_nets [db_name $name] }] \
+# The changed nets, ties and tapped nets among them, route again on the lower layers, and
+# every other net that lies there now keeps to them where the router moves it.
+keep_nets_to_layers [dict values $changed_nets] \
     $metal_route_layers $max_wire_length
+set low_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $changed_nets [$net getName]]} continue
+    if {[$net getWire] ne "NULL" && ![upper_layers $net]} { lappend low_nets $net }
+}
+keep_nets_to_layers $low_nets $metal_held_layers 0
+puts "nets held to $metal_held_layers: [llength $low_nets]"
 global_route -end_incremental -congestion_report_file $reports_dir/metal_congestion.rpt
 
 set destroyed 0

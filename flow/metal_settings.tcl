@@ -34,7 +34,8 @@ set metal_fanout_limit 8
 
 # A tapped net is routed again. One that runs above Metal3 counts as this much further from
 # the new loads, so that a net on the lower layers is taken where one lies near.
-set metal_upper_layer_cost 300.0
+set metal_upper_layer_cost 1000.0
 
 # the layers of the changed nets
 set metal_route_layers Metal2-Metal3
+set metal_held_layers Metal2-Metal3

@@ -27,12 +27,14 @@ name = "fast_1p32V_m40C"
 lib = "build/eco/kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 rcx = "build/eco/kit/rcx/IHP_rcx_patterns.rules"
 
-# Only Metal1 to Metal3 and their vias may change: every cell, pin, clock net and the
-# upper layers stay as the kit update ECO left them.
+# Every cell, pin and clock net stays as the kit update ECO left them, and so do the top
+# metals. New nets route on Metal2 and Metal3, but the existing nets that the change taps
+# are routed again there too, and those that ran on Metal4 and Metal5 leave those layers,
+# so the masks of Metal4, Via3, Metal5 and Via4 change as well.
 [frozen]
 start = "build/eco/results/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal4", "Via3", "Metal5", "Via4", "TopMetal1", "TopVia1"]
+layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
 reason = "a functional change taken in metal on the kit update ECO's database: spare cells are connected in place"
 # The spare flops that become the new registers take the register names of the patched
 # netlist, so the clock tree lists them under new names on the same clock nets.
