@@ -288,6 +288,12 @@ metal-changes-fails:
 	$(METAL_CASE) --after tests/cases/metal_after.def
 	$(call expect_fault,$(METAL_CASE) --after tests/cases/metal_after_moved.def,moved: u_drv)
 
+# the service-state cases of the patched bench: failing on the released RTL, passing on the
+# patched copy (outside CI)
+.PHONY: service-cases
+service-cases: patched
+	bash tests/review/service_state_cases.sh
+
 # design review cases: each covering bench run must fail on the plan's old behaviour,
 # put back into a copy of the RTL by a patch (about 20 minutes, outside CI)
 .PHONY: review-cases

@@ -166,3 +166,66 @@ requires the covering run to fail on every copy.
      - An entry write returns the offset to ``nominal_offset`` and keeps the synchronized
        bit and the expected number.
      - bench ``merge_findings`` (flow 5)
+
+Release 1.2
+-----------
+
+The spare cells and the metal-only change of release 1.2 were read the same way, by one
+reader who had no part in them and was given the requirements and the plan with its
+release 1.2 part. The reader's three findings are DR-20 to DR-22. DR-23 came from a
+probe of the patched RTL against the merge decisions, and is kept as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-20
+     - Flow 5 is read (opcode 0x02) as its first packet falls due, A bad and B good. The
+       counters are sampled in the execute cycle with ``played`` = 0, the flow plays
+       from B in the next cycle, and a reply built from live state when it is granted,
+       tens of cycles later under traffic, shows ``played`` = 0 beside synchronized and
+       last from B.
+     - high
+     - The two bits are taken into a register of their own and held until the reply is
+       built; byte 23 of every other reply is masked to 0.
+     - bench ``resets_core``: reads of a flow in each cycle from 10 before to 13 after
+       its first decision, A's copy bad, and around failovers; byte 23 judged against
+       the reply's own ``played`` (``make service-cases``: fails on the released RTL)
+   * - DR-21
+     - Sampled in the counters' cycle, the synchronized bit is still a decision ahead:
+       a first play decided in the issue cycle sets it at the end of that cycle, while
+       ``played`` counts it a cycle later, after the counters were sampled.
+     - medium
+     - The synchronized bit is taken at the issue. The last path is written from the
+       registered decision a cycle after the play, as the counters are, and is taken
+       with them. Both then reflect the same decisions as the reply's counters, which
+       the interface now states.
+     - the DR-20 sweep, whose reads place decisions in the issue and in the execute
+       cycle
+   * - DR-22
+     - The merge state sits at the inner corner and the reply is built toward the left
+       edge. After the kit update a drive-1 spare reaches its load limit on about
+       1.36 mm of Metal3 at the slow corner, and no repeater can be added in metal.
+     - medium
+     - The selections sit beside the synchronized bits. Every cluster carries drive-4
+       buffers, and every new net is repeated through spares to stay under 700 um of
+       spanning tree, below the flow's 800 um; a tap far from the loads takes a buffer.
+     - the metal ECO level's ``electrical`` and ``slack`` checks at every corner, and
+       its change list with each new net's length and layers
+   * - DR-23
+     - A decision of a flow in the cycle of a write of that flow's entry is counted,
+       but the released merge selector does not let it change the synchronized bit.
+       A first play there would leave bit 0 at 0 beside ``played`` = 1 until the next
+       decision of the flow.
+     - low
+     - No change: it is the released behaviour of the synchronized bit, which byte 23
+       reports as it is. The next decision of the flow synchronizes it under merge
+       rule 1. The probe met 5 such decisions in 288 bench runs, none of which would
+       have changed the bit; the probe is not kept in the project.
+     - not covered by a bench case; listed here
+

@@ -1,0 +1,139 @@
+Metal-only functional ECO
+=========================
+
+Release 1.2 makes one functional change on the kit update ECO's database with the metal
+layers alone: a read of flow counters (opcode 0x02) returns the flow's service state in
+reply byte 23 (the interface description, Reply frame, as patched). Bit 0 is the flow's
+synchronized bit and bit 1 the path of its last played packet. No cell is added, removed,
+resized or moved, fill included. The new logic is built from the spare cells that the
+closed block carries (the plan, Spare cells), and only wiring changes.
+
+The change as RTL
+-----------------
+
+The released RTL stays frozen. The change is written as patches in ``eco/`` that ``make
+patched`` applies to a copy in ``build/patched``: the RTL (``service_state_rtl.patch``),
+the bench and its reference model (``service_state_bench.patch``) and the interface
+description (``service_state_interface.patch``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Register
+     - Behaviour
+   * - ``u_merge.gen_state[f].last_b``, one a flow
+     - takes the path of a played packet in the cycle after the play, from the registered
+       decision (``dec_played``, ``dec_flow``) and the read sequencer's path registers,
+       which hold it then (``next_path_b`` when ``next_valid`` is high, else
+       ``read_path_b``); reset to 0, kept by an entry write
+   * - ``u_mgmt.service[0]``
+     - the requested flow's synchronized bit, taken in the command's issue cycle
+   * - ``u_mgmt.service[1]``
+     - the requested flow's ``last_b``, taken with the counters (``cnt_read``)
+
+Reply bits 184 and 185 are ``service`` masked to zero unless the command is a status-0
+read of flow counters. The synchronized bit changes at the end of a decision, and
+``last_b`` and the counters a cycle later, so taking the first at the issue and the
+second with the counters gives both the same decisions as the counters of the reply.
+
+Mapping onto spares
+-------------------
+
+``flow/metal_cells.tcl`` holds the change as a netlist of spare functions over existing
+signals, found by query: the Q of a named register (``u_merge.synced[f]``,
+``u_merge.dec_flow``, ``u_mgmt.state``, ``u_mgmt.read_q`` and so on) or the net on the D
+pin of a named register that loads the value (``u_egress.reply_held[168]`` for the
+request's flow index). The two reply registers ``u_egress.reply_held[184]`` and
+``[185]``, which the released netlist keeps with D tied low, take the new bits on D.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Logic
+     - Spares
+     - Where
+   * - played path, flow decode of the decision, eight ``last_b`` flops with their enables
+     - 9 mux2, 8 flops, 8 NOR2, 6 NAND2, 3 inverters
+     - between the registered decision and the synchronized bits
+   * - two 8:1 selections by the request's flow index
+     - 14 mux2
+     - beside the synchronized bits
+   * - issue and counter-read decodes, the two ``service`` flops and their enables,
+       the byte 23 mask
+     - 2 mux2, 2 flops, 3 NOR2, 3 NAND2, 4 inverters
+     - at the management unit's state registers and the reply registers
+   * - repeaters and tap buffers
+     - 20 drive-4 buffers, 6 AND-OR
+     - along the new nets
+
+Each group takes the free spares nearest one place, so it fills the clusters there in
+turn, and a flop sits by its next-state mux. A tapped signal gets its new loads on its
+own net or on a buffered copy, whichever is nearest with room under the fanout limit of
+8, preferring nets that run on Metal1 to Metal3 alone. Loads far from the tapped net's
+driver, or more than its fanout leaves room for, hang behind one spare buffer beside it.
+Every new net is then kept under 700 um of rectilinear spanning tree, which leaves room
+below the flow's 800 um wire length for the route's detours: a net that is longer drives
+its far loads through the spare buffer that keeps its tree within the limit and lies
+nearest them, and that buffer's net is repeated in turn. Where no drive-4 buffer is in
+reach, an AND-OR whose AND inputs stay tied low passes B1 through. Used spare flops keep
+their clock, scan enable and chain, take the core reset from the nearest leaf of its tree
+that has room, and are renamed to the register names of the patched netlist, so that
+equivalence pairs them by name. The stage writes ``metal_mapping.tsv`` (each gate's spare
+and cluster) and ``metal_connections.tsv`` (each changed pin with its old and new net).
+
+Routing
+-------
+
+The changed nets are routed again by the same global and detailed routers as the ECO,
+with only those nets touched. The new nets are held to Metal2 and Metal3, and so are the
+existing nets that the change taps, since every net whose pins change is routed anew.
+Every other net that lies on Metal2 and Metal3 keeps to them where the router moves it to
+make room. In the flow run of commit df7e3dc that routed with no violation, and:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - What
+     - Result
+   * - Cells
+     - all 539,815 with their master, place and orientation (``metal_finish`` and
+       ``scripts/metal_changes.py`` both check it)
+   * - New nets
+     - 78, on Metal1 to Metal3 only, the longest 723 um
+   * - Existing nets routed again
+     - 88, the tapped nets, the ties that lost loads and 18 neighbours that the router
+       moved
+   * - Masks changed
+     - Metal1, Via1, Metal2, Via2 and Metal3 as planned, and Via3, Metal4, Via4 and
+       Metal5, where 89 Metal4, 50 Via3, 21 Metal5 and 10 Via4 shapes are gone and 2
+       Metal4 and 1 Via3 shapes are new
+   * - Unchanged
+     - TopMetal1, TopVia1, TopMetal2 and TopVia2, every cell and every pin
+
+The upper layers change because 14 of the tapped nets ran partly on Metal4 or Metal5
+(all eight ``synced`` registers' Q, three flow index bits, ``next_path_b``,
+``next_valid`` and the opcode bit), and a net whose pins change is routed again whole.
+They now run on Metal2 and Metal3, so their upper shapes are gone, and a few neighbours
+shifted a wire on Metal4. Keeping those shapes would need a router that adds a branch to
+a routed net, which the layout tool does not do. A fix that taps only nets on the lower
+layers would change Metal1 to Metal3 alone.
+
+Checks
+------
+
+``signoff/waitara_sps_metal_eco.toml`` signs the level off with the same locked limits, the
+kit update's Liberty and extraction rules, the patched design and bench, and the patched
+RTL resynthesized (with the kit update's replacements) as its synthesis netlist. Its
+``[frozen]`` table holds base layers, pins, pin order, outline, the clock trees and the top
+metals to the kit update ECO's final DEF. The renamed spare flops are its listed
+exceptions, since the clock tree names them anew on the same clock nets. ``make
+equivalence-metal`` proves the routed netlist equal to the patched RTL, and the level has
+the own checks of the other two (clock arrivals, hold buffers, layers, reset domains, scan
+shift on all eight chains, the X check and the change list).
+
+``make handoff`` writes the level's hand-off set, with ``metal_changes.rst`` from
+``scripts/metal_changes.py``: every instance connected anew, every net rewired with its
+length per layer before and after, and the masks that changed.
