@@ -62,15 +62,25 @@ def check(netlist, scan_mode="scan_mode"):
         nets = flop.pins[pin]
         origin[flop.name] = trace_reset(netlist, nets[0], scan_mode) if nets else ("logic", "open pin")
 
-    # the synchronizers: flops that reset others, and the flop feeding each of them
+    # the synchronizers: flops that reset others, and the flop feeding each of them, also
+    # through a hold buffer or delay cell that the layout put between the two stages
     synchronizer_stages = set()
     for kind, name in origin.values():
         if kind == "flop" and name not in synchronizer_stages:
             synchronizer_stages.add(name)
             data = netlist.instances[name].pins.get("D", [])
             source = netlist.driver.get(data[0]) if data else None
-            if source and source[0] == "cell" and netlist.instances[source[1]].master in netlist.sequential:
-                synchronizer_stages.add(source[1])
+            for _ in range(16):
+                if not source or source[0] != "cell":
+                    break
+                instance = netlist.instances[source[1]]
+                if instance.master in netlist.sequential:
+                    synchronizer_stages.add(source[1])
+                    break
+                inputs = netlist.inputs_of(instance)
+                if len(inputs) != 1:
+                    break
+                source = netlist.driver.get(inputs[0])
 
     # pass 2: each reset against its flop's clock
     for flop in flops:
