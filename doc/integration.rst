@@ -30,8 +30,10 @@ Hand-off sets
 
 The metal set is the kit-update ECO's layout with spare cells connected to build the new
 function. Every cell keeps its master, place and orientation (the spare flops that were
-used take their registers' names), and only the wiring on Metal1 to Metal3 and their vias
-is meant to change. A chip that placed the ECO set can therefore take the metal set
+used take their registers' names), and only wiring changes: the new nets run on Metal1 to
+Metal3, and 14 existing nets that the change taps, which ran partly on Metal4 and Metal5,
+now run on Metal2 and Metal3 too (*Metal-only functional ECO*, Routing). TopMetal1 and the
+grid are untouched. A chip that placed the ECO set can therefore take the metal set
 without a change to its floorplan, but it must time the block again with the metal set's
 models. These and the SDC are written and checked as for the other sets, on the metal
 set's own layout, with the updated kit's Liberty.
@@ -237,8 +239,7 @@ signoff/waitara_sps.toml --release`` and ``signoff run signoff/waitara_sps_eco.t
 --release`` each end in SIGNOFF PASS on the layouts that ``make`` builds, at release 1.1
 (runs/release_1_1.rst) as at release 1.0. The metal set's sign-off configuration is
 ``signoff/waitara_sps_metal_eco.toml``, which also holds the cells' masters and places,
-the pins, the clock trees and the layers from Metal4 to TopMetal1 to the kit-update ECO's
-DEF. Its release run has not been made yet.
+the pins, the clock trees and the top metals to the kit-update ECO's DEF.
 
 The DRC of those release runs is the kit's main KLayout rule deck (its front-end,
 back-end and well parts) on the whole GDS, with no marker. The SRAMs are the kit's black
