@@ -240,3 +240,33 @@ later runs are held within 2% of them.
      - 0 markers on both GDS
      -
      - drc_extra.rst
+   * - spare cells after the first global placement; closed block and kit update ECO rebuilt on them
+     - 9910baf (flow), cluster mix of f086dd0
+     - ``make layout eco``; 32 clusters, 1,152 cells, 18,696 um2 (0.99%)
+     - +0.762; ECO +0.435 (flow)
+     - 0.00
+     - +0.110; ECO +0.111 (flow)
+     - not read
+     - 0 router violations on both
+     - utilization 52.65% with spares, 52.50% without (spare stage)
+     - spare_cells.rst
+   * - metal-only ECO, five rounds of mapping and routing on the kit update ECO's layout
+     - 90ff416 to df7e3dc
+     - ``make metal``, ``signoff run signoff/waitara_sps_metal_eco.toml --only ...``; out of spare buffers, then fanout 14 on the flow index, then Metal4 and Metal5 on 58 and 49 nets, at last 14 tapped nets off Metal4 and Metal5
+     - +0.413 (flow)
+     - 0.00
+     - +0.111 (flow)
+     - not read
+     - 0 router violations
+     - 88 spares used (62 logic, 26 repeaters)
+     - metal_eco_first.rst
+   * - sign-off record renewed on the rebuilt layouts, all three levels
+     - df7e3dc
+     - ``--only placement,slack,power,routing --record`` (closed, ECO); ``--only design,bench,size,placement,slack,sdc,exceptions,constrained,power,routing,frozen,electrical --record`` (metal ECO, 12 passed)
+     - +0.763; ECO +0.435; metal +0.413
+     - 0.00
+     - +0.109; ECO +0.110; metal +0.111
+     -
+     -
+     - cell area 2.069; ECO 2.268; metal 2.268 (standard cells)
+     - spare_cells.rst, metal_eco_first.rst
