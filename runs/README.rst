@@ -270,3 +270,13 @@ later runs are held within 2% of them.
      -
      - cell area 2.069; ECO 2.268; metal 2.268 (standard cells)
      - spare_cells.rst, metal_eco_first.rst
+   * - service-state bench cases on the released RTL and on the patched copy
+     - 79c2203
+     - ``make service-cases``: ``resets_core`` fails on the released RTL on byte 23, all twelve runs pass on the patched copy; function checks of the metal level: bench 17 of 17, mutants 26 of 30 and 16 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - service_state_cases.rst
