@@ -131,40 +131,68 @@ closed block, the updated Liberty and extraction rules at each corner, and a ``[
 table that holds pins, pin order, outline, clock trees and the TopMetal1 grid to the
 closed block's final DEF. ``signoff run signoff/waitara_sps_eco.toml --release`` ends in
 SIGNOFF PASS, 31 checks passed, in the run that ``make signoff`` made from a clean
-checkout at release 1.1 (runs/release_1_1.rst). Its DRC is the kit's main rule deck,
-with no marker. The kit's extra rules are left out of a release of this size. A run of
-the whole deck on its own, 862 rules, ended with no marker on release 1.0's ECO GDS
-(runs/drc_extra.rst), and so did a run on release 1.1's ECO GDS, in 8,691 s.
+checkout at release 1.2 (runs/release_1_2.rst), as at release 1.1. Its DRC is the kit's
+main rule deck, with no marker. The kit's extra rules are left out of a release of this
+size. A run of the whole deck on its own, 862 rules, ended with no marker on the ECO GDS
+of release 1.0 and of release 1.1 (runs/drc_extra.rst); it has not run on release 1.2's.
 
-.. list-table:: Figures of release 1.1, both levels
+At release 1.2 the ECO runs on the closed block with spare cells, with the same scripts.
+The spares are of cells that the update keeps and are held from repair, and the change
+list shows that no spare was replaced, resized, removed or moved. The kit-update
+database is in turn the start of the metal-only ECO (doc/metal_eco.rst).
+
+.. list-table:: Figures of releases 1.1 and 1.2, both levels
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 13 13 13 13 16
 
    * - Figure
-     - Closed
-     - ECO
+     - Closed, 1.1
+     - ECO, 1.1
+     - Closed, 1.2
+     - ECO, 1.2
      - Source
    * - Banned instances
      - 17,836
      - 0
+     - 17,838
+     - 0
+     - eco-changes
+   * - Changed instances
+     -
+     - 34,337
+     -
+     - 34,419 (8,451 moved)
      - eco-changes
    * - Standard-cell area (um2)
      - 2,047,177
      - 2,244,603
-     - own hold-buffer check on the final DEF, less the SRAMs
+     - 2,068,750
+     - 2,268,341
+     - release runs
    * - Setup slack, slow corner (ns)
      - +0.846
      - +0.761
+     - +0.763
+     - +0.435
      - release runs
    * - Hold slack (ns)
      - +0.110
+     - +0.110
+     - +0.109
      - +0.110
      - release runs
    * - Static IR drop, worst rail
      - 0.104%
      - 0.087%
+     - 0.078%
+     - 0.075%
      - release runs
    * - Hold buffers, share of cell area
      - 2.46%
      - 2.37%
+     - 2.47%
+     - 2.44%
      - own-checks, eco-own-checks
+
+The ECO's setup slack fell from +0.761 to +0.435 ns at release 1.2. Its worst path was
+not studied further; it meets with that margin at the slow corner.

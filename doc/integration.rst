@@ -234,12 +234,12 @@ this check on its first ``source``.
 Sign-off state and DRC
 ----------------------
 
-The closed and kit-update ECO sets are signed off: ``signoff run
-signoff/waitara_sps.toml --release`` and ``signoff run signoff/waitara_sps_eco.toml
---release`` each end in SIGNOFF PASS on the layouts that ``make`` builds, at release 1.1
-(runs/release_1_1.rst) as at release 1.0. The metal set's sign-off configuration is
-``signoff/waitara_sps_metal_eco.toml``, which also holds the cells' masters and places,
-the pins, the clock trees and the top metals to the kit-update ECO's DEF.
+All three sets are signed off: ``signoff run signoff/waitara_sps.toml --release``,
+``signoff run signoff/waitara_sps_eco.toml --release`` and ``signoff run
+signoff/waitara_sps_metal_eco.toml --release`` each end in SIGNOFF PASS on the layouts
+that ``make`` builds, at release 1.2 (runs/release_1_2.rst). The metal set's sign-off
+configuration also holds the cells' masters and places, the pins, the clock trees and
+the top metals to the kit-update ECO's DEF.
 
 The DRC of those release runs is the kit's main KLayout rule deck (its front-end,
 back-end and well parts) on the whole GDS, with no marker. The SRAMs are the kit's black

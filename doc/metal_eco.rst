@@ -90,7 +90,8 @@ The changed nets are routed again by the same global and detailed routers as the
 with only those nets touched. The new nets are held to Metal2 and Metal3, and so are the
 existing nets that the change taps, since every net whose pins change is routed anew.
 Every other net that lies on Metal2 and Metal3 keeps to them where the router moves it to
-make room. In the flow run of commit df7e3dc that routed with no violation, and:
+make room. In the flow run of commit df7e3dc, which the release rebuilt, that routed with
+no violation, and:
 
 .. list-table::
    :header-rows: 1
@@ -104,8 +105,8 @@ make room. In the flow run of commit df7e3dc that routed with no violation, and:
    * - New nets
      - 78, on Metal1 to Metal3 only, the longest 723 um
    * - Existing nets routed again
-     - 88, the tapped nets, the ties that lost loads and 18 neighbours that the router
-       moved
+     - 98: 80 whose pins changed (the tapped nets, the ties that lost loads and the ten
+       renamed flop outputs) and 18 neighbours that the router moved
    * - Masks changed
      - Metal1, Via1, Metal2, Via2 and Metal3 as planned, and Via3, Metal4, Via4 and
        Metal5, where 89 Metal4, 50 Via3, 21 Metal5 and 10 Via4 shapes are gone and 2

@@ -106,8 +106,8 @@ Result
    * - new nets
      - 78, all on Metal1 to Metal3, the longest 723 um
    * - nets routed again
-     - 176 in all: the 78 new, the tapped nets, the ties that lost loads and 18 moved
-       neighbours
+     - 176 in all: the 78 new, 80 whose pins changed (tapped nets, ties that lost loads,
+       the ten renamed flop outputs) and 18 moved neighbours
    * - sign-off, ``--only`` with ``--record``
      - design, bench, size, placement, frozen (10 of 10) passed; see runs/README.rst for
        the rest of that run
