@@ -280,3 +280,13 @@ later runs are held within 2% of them.
      -
      -
      - service_state_cases.rst
+   * - release 1.2: ``make signoff`` from a clean checkout, three levels (closed with spares, kit-update ECO, metal-only ECO)
+     - 01829dc
+     - SIGNOFF PASS on all three levels, ``--release``; three hand-off sets, LEF, SDC, model and change-list checks passing and failing on their planted faults
+     - +0.763; ECO +0.435; metal +0.413
+     - 0.00
+     - +0.109; ECO +0.110; metal +0.111; SRAM inputs +0.1109, +0.1179, +0.1179
+     - 2 gcell edges over the derated capacity (ECO 1, metal 3 in its incremental route), all with free tracks
+     - main rules 0 markers on all three; extra rules not run (a release)
+     - cell area 2.069; ECO 2.268; metal 2.268 (standard cells only)
+     - release_1_2.rst
