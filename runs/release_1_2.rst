@@ -356,3 +356,15 @@ Other runs
   in 620 s (``10 passed, 0 failed``), the metal level's function step included.
 - ``scripts/sram_input_hold.tcl`` ran once on each release run, about a minute each, beside
   the later release runs.
+- After ``make signoff``, in the same clone: ``make service-cases`` (117 s) failed
+  ``resets_core`` on the released RTL on byte 23 and passed all twelve runs on the patched
+  copy (``0 not as expected``), and ``make review-cases`` (500 s) passed the five control
+  runs and failed all nine review-case patches, as at releases 1.0 and 1.1
+  (``0 not as expected``).
+
+What was not done
+-----------------
+
+- The kit's extra DRC rules did not run on release 1.2's three GDS files. Two such runs
+  side by side took 41 GB and about 2.3 hours at release 1.1, so they need a session of
+  their own.
