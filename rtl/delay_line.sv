@@ -27,8 +27,9 @@ module delay_line #(
   input  logic [FLOWS*10-1:0] flow_base,
   input  logic [FLOWS*11-1:0] flow_size,
 
+  output logic                ev_bad,
   output logic                ev_overflow,
-  output logic [4:0]          ev_overflow_flow,
+  output logic [4:0]          ev_flow,
 
   // heads taken or dropped by the merge selector
   input  logic                release_valid,
@@ -236,13 +237,15 @@ module delay_line #(
       store_flow       <= '0;
       store_end        <= '0;
       commit_address   <= '0;
+      ev_bad           <= 1'b0;
       ev_overflow      <= 1'b0;
-      ev_overflow_flow <= '0;
+      ev_flow          <= '0;
     end else begin
       store_valid      <= frame_store | (store_valid & ~even_slot);
       store_new        <= frame_store;
+      ev_bad           <= frame_store & ~wr_good;
       ev_overflow      <= wr_valid & wr_eop & wr_commit & flow_live & ~frame_store;
-      ev_overflow_flow <= wr_flow;
+      ev_flow          <= wr_flow;
       if (frame_store) begin
         store_flow <= wr_flow;
         store_end  <= beat_address + 11'd1;

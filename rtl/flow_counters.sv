@@ -12,18 +12,16 @@ module flow_counters #(
   // parser events
   input  logic           a_ev_unmatched,
   input  logic           a_ev_errored,
-  input  logic           a_ev_bad,
-  input  logic [4:0]     a_ev_flow,
   input  logic           b_ev_unmatched,
   input  logic           b_ev_errored,
-  input  logic           b_ev_bad,
-  input  logic [4:0]     b_ev_flow,
 
-  // delay line events
+  // delay line events: a bad copy stored, or a copy discarded for space
+  input  logic           a_ev_bad,
   input  logic           a_ev_overflow,
-  input  logic [4:0]     a_ev_overflow_flow,
+  input  logic [4:0]     a_ev_flow,
+  input  logic           b_ev_bad,
   input  logic           b_ev_overflow,
-  input  logic [4:0]     b_ev_overflow_flow,
+  input  logic [4:0]     b_ev_flow,
 
   // merge decisions
   input  logic           dec_valid,
@@ -61,8 +59,8 @@ module flow_counters #(
     assign decided    = dec_valid & (dec_flow == 5'(f));
     assign bad_a      = a_ev_bad & (a_ev_flow == 5'(f));
     assign bad_b      = b_ev_bad & (b_ev_flow == 5'(f));
-    assign overflow_a = a_ev_overflow & (a_ev_overflow_flow == 5'(f));
-    assign overflow_b = b_ev_overflow & (b_ev_overflow_flow == 5'(f));
+    assign overflow_a = a_ev_overflow & (a_ev_flow == 5'(f));
+    assign overflow_b = b_ev_overflow & (b_ev_flow == 5'(f));
 
     clock_gate u_gate (
       .clk         (clk),

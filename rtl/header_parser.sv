@@ -39,9 +39,7 @@ module header_parser #(
   output logic [511:0] mgmt_frame,
 
   output logic         ev_unmatched,
-  output logic         ev_errored,
-  output logic         ev_bad,
-  output logic [4:0]   ev_flow
+  output logic         ev_errored
 );
 
   localparam logic [15:0] TPID_VLAN     = 16'h8100;
@@ -145,7 +143,7 @@ module header_parser #(
         end
         7'd2: begin
           media_header  <= media_header & udp_rtp_ok;
-          length_match  <= total_length == udp_length + 16'd20;
+          length_match  <= {1'b0, total_length} == {1'b0, udp_length} + 17'd20;
           length_needed <= {1'b0, total_length} + 17'd18;
           udp_zero      <= field16(data, 12) == 16'd0;
           // UDP bytes after this beat, which holds bytes 38 to 47
@@ -397,8 +395,6 @@ module header_parser #(
       wr_length    <= '0;
       ev_unmatched <= 1'b0;
       ev_errored   <= 1'b0;
-      ev_bad       <= 1'b0;
-      ev_flow      <= '0;
     end else begin
       wr_valid     <= s3_valid;
       wr_sop       <= s3_sop;
@@ -410,8 +406,6 @@ module header_parser #(
       wr_length    <= s3_length;
       ev_unmatched <= frame_end & ~s3_bad & ~s3_mgmt & ~matched;
       ev_errored   <= frame_end & s3_bad;
-      ev_bad       <= frame_end & ~s3_bad & matched & ~good;
-      ev_flow      <= match_flow_q;
     end
   end
 

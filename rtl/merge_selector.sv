@@ -701,10 +701,13 @@ module merge_selector #(
         synced[f]   <= 1'b0;
         measured[f] <= 1'b0;
       end else begin
+        // A decision in the cycle of an entry write still moves the synchronized bit,
+        // as it moves the expected number, while the offset goes back to nominal.
+        if (decided)
+          synced[f] <= (synced[f] & ~lose_sync) | (~synced[f] & play);
         if (flow_written[f]) begin
           measured[f] <= 1'b0;
         end else if (decided) begin
-          synced[f]   <= (synced[f] & ~lose_sync) | (~synced[f] & play);
           measured[f] <= measured[f] | measure;
         end
       end

@@ -129,8 +129,6 @@ module waitara_sps #(
   logic [511:0] a_mgmt_frame;
   logic         a_ev_unmatched;
   logic         a_ev_errored;
-  logic         a_ev_bad;
-  logic [4:0]   a_ev_flow;
 
   logic         b_key_valid;
   logic [11:0]  b_key_vlan;
@@ -152,8 +150,6 @@ module waitara_sps #(
   logic [511:0] b_mgmt_frame;
   logic         b_ev_unmatched;
   logic         b_ev_errored;
-  logic         b_ev_bad;
-  logic [4:0]   b_ev_flow;
 
   header_parser #(
     .MGMT_VLAN (MGMT_VLAN)
@@ -185,9 +181,7 @@ module waitara_sps #(
     .mgmt_valid   (a_mgmt_valid),
     .mgmt_frame   (a_mgmt_frame),
     .ev_unmatched (a_ev_unmatched),
-    .ev_errored   (a_ev_errored),
-    .ev_bad       (a_ev_bad),
-    .ev_flow      (a_ev_flow)
+    .ev_errored   (a_ev_errored)
   );
 
   header_parser #(
@@ -220,9 +214,7 @@ module waitara_sps #(
     .mgmt_valid   (b_mgmt_valid),
     .mgmt_frame   (b_mgmt_frame),
     .ev_unmatched (b_ev_unmatched),
-    .ev_errored   (b_ev_errored),
-    .ev_bad       (b_ev_bad),
-    .ev_flow      (b_ev_flow)
+    .ev_errored   (b_ev_errored)
   );
 
   // flow table
@@ -274,8 +266,9 @@ module waitara_sps #(
   logic [10:0]         read_start;
   logic [4:0]          dec_flow;
 
+  logic                a_ev_bad;
   logic                a_ev_overflow;
-  logic [4:0]          a_ev_overflow_flow;
+  logic [4:0]          a_ev_flow;
   logic                a_fetch_valid;
   logic [4:0]          a_fetch_flow;
   logic                a_desc_valid;
@@ -295,8 +288,9 @@ module waitara_sps #(
   logic                a_read_busy;
   logic                a_release;
 
+  logic                b_ev_bad;
   logic                b_ev_overflow;
-  logic [4:0]          b_ev_overflow_flow;
+  logic [4:0]          b_ev_flow;
   logic                b_fetch_valid;
   logic [4:0]          b_fetch_flow;
   logic                b_desc_valid;
@@ -335,8 +329,9 @@ module waitara_sps #(
     .flow_enable      (flow_enable),
     .flow_base        (flow_base),
     .flow_size        (flow_size),
+    .ev_bad           (a_ev_bad),
     .ev_overflow      (a_ev_overflow),
-    .ev_overflow_flow (a_ev_overflow_flow),
+    .ev_flow          (a_ev_flow),
     .release_valid    (a_release),
     .release_flow     (dec_flow),
     .fetch_valid      (a_fetch_valid),
@@ -380,8 +375,9 @@ module waitara_sps #(
     .flow_enable      (flow_enable),
     .flow_base        (flow_base),
     .flow_size        (flow_size),
+    .ev_bad           (b_ev_bad),
     .ev_overflow      (b_ev_overflow),
-    .ev_overflow_flow (b_ev_overflow_flow),
+    .ev_flow          (b_ev_flow),
     .release_valid    (b_release),
     .release_flow     (dec_flow),
     .fetch_valid      (b_fetch_valid),
@@ -570,16 +566,14 @@ module waitara_sps #(
     .scan_en              (scan_en),
     .a_ev_unmatched       (a_ev_unmatched),
     .a_ev_errored         (a_ev_errored),
-    .a_ev_bad             (a_ev_bad),
-    .a_ev_flow            (a_ev_flow),
     .b_ev_unmatched       (b_ev_unmatched),
     .b_ev_errored         (b_ev_errored),
-    .b_ev_bad             (b_ev_bad),
-    .b_ev_flow            (b_ev_flow),
+    .a_ev_bad             (a_ev_bad),
     .a_ev_overflow        (a_ev_overflow),
-    .a_ev_overflow_flow   (a_ev_overflow_flow),
+    .a_ev_flow            (a_ev_flow),
+    .b_ev_bad             (b_ev_bad),
     .b_ev_overflow        (b_ev_overflow),
-    .b_ev_overflow_flow   (b_ev_overflow_flow),
+    .b_ev_flow            (b_ev_flow),
     .dec_valid            (dec_valid),
     .dec_flow             (dec_flow),
     .dec_played           (dec_played),
