@@ -766,6 +766,12 @@ module merge_selector #(
     end
   end
 
+  // The decision takes one cycle: the read address of a play is registered at its end,
+  // in read_address when the sequencer is free and in next_start when it is not.
+  decision_in_one_cycle: assert property (@(posedge clk) disable iff (!rst_n)
+    load_play |=> (read_first & (read_address == $past(new_address))) |
+                  (next_valid & (next_start == $past(new_address))));
+
   // word tags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)

@@ -1,6 +1,9 @@
 #!/usr/bin/env bash
 # Each design review case: a patch in tests/cases/review puts the plan's old behaviour back into a copy
-# of the RTL, and the bench run that covers the case must fail on it. Run from the repository root.
+# of the RTL, and the bench run that covers the case must fail on it. The fixed-latency assertions get
+# the same treatment: a first beat one cycle late and a decision over two cycles must each fail their
+# assertion, and the first-beat check with a bound of 7 cycles must fail too, since 8 are reached.
+# Run from the repository root.
 set -euo pipefail
 
 patches=tests/cases/review
@@ -9,19 +12,23 @@ threads=4
 build_seconds=3600
 run_seconds=900
 
-# case, patch, covering run
+# case, patch, covering run, and the verdict expected: FAIL is a BENCH FAIL line or any
+# failed assertion, ASSERT:NAME only the failure of the RTL assertion NAME
 cases=(
-  "DR-10 review_case_1.patch lone_copy"
-  "DR-10/path-B review_case_1b.patch lone_copy"
-  "DR-11 review_case_2.patch resets_core"
-  "DR-12 review_case_3.patch errors"
-  "DR-13 review_case_4.patch backpressure"
-  "DR-15 review_case_5.patch mgmt_skew"
-  "DR-15/timeout review_case_5b.patch mgmt_skew"
-  "DR-15/reset-to-0 review_case_5c.patch mgmt_skew"
-  "DR-15/kept-at-reset review_case_5d.patch mgmt_skew"
+  "DR-10 review_case_1.patch lone_copy FAIL"
+  "DR-10/path-B review_case_1b.patch lone_copy FAIL"
+  "DR-11 review_case_2.patch resets_core FAIL"
+  "DR-12 review_case_3.patch errors FAIL"
+  "DR-13 review_case_4.patch backpressure FAIL"
+  "DR-15 review_case_5.patch mgmt_skew FAIL"
+  "DR-15/timeout review_case_5b.patch mgmt_skew FAIL"
+  "DR-15/reset-to-0 review_case_5c.patch mgmt_skew FAIL"
+  "DR-15/kept-at-reset review_case_5d.patch mgmt_skew FAIL"
+  "latency/first-beat latency_first_beat_late.patch lone_copy ASSERT:first_beat_in_time"
+  "latency/decision latency_decision_late.patch workload ASSERT:decision_in_one_cycle"
+  "latency/bound-7 latency_bound_7.patch lone_copy ASSERT:first_beat_in_time"
 )
-control_runs=(lone_copy resets_core errors backpressure mgmt_skew)
+control_runs=(lone_copy resets_core errors backpressure mgmt_skew workload)
 
 [ -f design.json ] || { echo "run from the repository root"; exit 2; }
 [ -n "${PDK_ROOT:-}" ] || { echo "PDK_ROOT is not set"; exit 2; }
@@ -92,7 +99,11 @@ run() {
   local log=$work/$name/$test.log status=0
   timeout "$run_seconds" "$work/$name/obj/bench" +verilator+seed+1 "+test=$test" +seed=1 \
       +period_ns=11.428 > "$log" 2>&1 || status=$?
-  if [ "$status" -eq 124 ]; then
+  local assertion
+  assertion=$(grep -o -m1 'Assertion failed in [^:]*' "$log" | sed 's/.*\.//' || true)
+  if [ -n "$assertion" ]; then
+    echo "ASSERT:$assertion" > "$work/$name/$test.result"
+  elif [ "$status" -eq 124 ]; then
     echo "timeout" > "$work/$name/$test.result"
   elif [ "$status" -ne 0 ]; then
     echo "crash (exit $status)" > "$work/$name/$test.result"
@@ -109,7 +120,7 @@ run() {
 declare -A built
 if build control ""; then built[control]=1; else echo "control: build failed, see $work/control"; fi
 for entry in "${cases[@]}"; do
-  read -r name patch test <<< "$entry"
+  read -r name patch test expected <<< "$entry"
   folder=${patch%.patch}
   if build "$folder" "$patch"; then built[$folder]=1; else echo "$name: build failed, see $work/$folder"; fi
 done
@@ -128,7 +139,7 @@ if [ -n "${built[control]:-}" ]; then
   for test in "${control_runs[@]}"; do start_run control "$test"; done
 fi
 for entry in "${cases[@]}"; do
-  read -r name patch test <<< "$entry"
+  read -r name patch test expected <<< "$entry"
   folder=${patch%.patch}
   if [ -n "${built[$folder]:-}" ]; then start_run "$folder" "$test"; fi
 done
@@ -143,14 +154,18 @@ report() {
   else
     got=$(cat "$work/$folder/$test.result" 2>/dev/null || echo "no result")
   fi
-  local mark=ok
-  if [ "$got" != "$expected" ]; then mark=MISSED; missed=$((missed + 1)); fi
-  printf '%-24s %-14s expected %-5s got %-16s %s\n' "$name" "$test" "$expected" "$got" "$mark"
+  local mark=MISSED
+  if [ "$got" = "$expected" ] || { [ "$expected" = FAIL ] && [[ "$got" == ASSERT:* ]]; }; then
+    mark=ok
+  else
+    missed=$((missed + 1))
+  fi
+  printf '%-24s %-14s expected %-30s got %-30s %s\n' "$name" "$test" "$expected" "$got" "$mark"
 }
 for test in "${control_runs[@]}"; do report control control "$test" PASS; done
 for entry in "${cases[@]}"; do
-  read -r name patch test <<< "$entry"
-  report "$name" "${patch%.patch}" "$test" FAIL
+  read -r name patch test expected <<< "$entry"
+  report "$name" "${patch%.patch}" "$test" "$expected"
 done
 
 echo "$missed not as expected, $(( $(date +%s) - started )) s"
