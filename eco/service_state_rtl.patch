@@ -1,5 +1,5 @@
 diff --git a/rtl/merge_selector.sv b/rtl/merge_selector.sv
-index 0eae7f3..9e9b28a 100644
+index 8029b88..eb6f5ce 100644
 --- a/rtl/merge_selector.sv
 +++ b/rtl/merge_selector.sv
 @@ -3,7 +3,8 @@
@@ -43,7 +43,7 @@ index 0eae7f3..9e9b28a 100644
    for (genvar f = 0; f < FLOWS; f++) begin : gen_state
      logic        decided;
      logic        expected_clk;
-@@ -709,8 +720,23 @@ module merge_selector #(
+@@ -712,8 +723,23 @@ module merge_selector #(
          end
        end
      end
@@ -145,10 +145,10 @@ index 7cb9870..cca8685 100644
        for (int b = 0; b < 4; b++)
          reply_data[8*(24 + 4*k + b) +: 8] = cnt_data[32*k + 8*(3 - b) +: 8] & {8{read_q}};
 diff --git a/rtl/waitara_sps.sv b/rtl/waitara_sps.sv
-index d8fdad7..7337925 100644
+index decaaf2..1941fb6 100644
 --- a/rtl/waitara_sps.sv
 +++ b/rtl/waitara_sps.sv
-@@ -416,6 +416,8 @@ module waitara_sps #(
+@@ -412,6 +412,8 @@ module waitara_sps #(
    logic [1:0]          dec_duplicates;
    logic [15:0]         dec_lost;
    logic [FLOWS-1:0]    flow_idle;
@@ -157,7 +157,7 @@ index d8fdad7..7337925 100644
    logic                word_issue;
    logic                word_space;
    logic                word_valid;
-@@ -483,6 +485,8 @@ module waitara_sps #(
+@@ -479,6 +481,8 @@ module waitara_sps #(
      .a_release        (a_release),
      .b_release        (b_release),
      .flow_idle        (flow_idle),
@@ -166,7 +166,7 @@ index d8fdad7..7337925 100644
      .word_issue       (word_issue),
      .word_space       (word_space),
      .word_valid       (word_valid),
-@@ -545,6 +549,8 @@ module waitara_sps #(
+@@ -541,6 +545,8 @@ module waitara_sps #(
      .flow_base            (flow_base),
      .flow_size            (flow_size),
      .flow_idle            (flow_idle),
