@@ -126,17 +126,20 @@ Ports
      - in, out
      - 8 each
      - all three
-     - Scan chains 0 to 5 on ``clk_core``, 6 on ``clk_rx_a``, 7 on ``clk_rx_b``
+     - Scan chains 0 to 5 on ``clk_core``, 6 on ``clk_rx_a``, 7 on ``clk_rx_b``.
+       ``scan_out`` is 0 while ``scan_mode`` is low.
 
 Receive ports
 ~~~~~~~~~~~~~
 
 A frame is a run of valid words from ``sop`` to ``eop``. ``valid`` may be low between
-frames and between the words of one frame. There is no back pressure: every valid word
-is taken. Each path delivers at most 10 Gb/s on average (a 64-byte frame on the wire,
+frames and between the words of one frame. While ``valid`` is low the other inputs are
+ignored, and ``fcs_err`` is read only with ``eop``. There is no back pressure: every valid
+word is taken. Each path delivers at most 10 Gb/s on average (a 64-byte frame on the wire,
 60 bytes here, every 67.2 ns), so the block never has to drop a word of a well-formed
 stream. A frame longer than 1,518 bytes is discarded. A frame whose ``eop`` word carries
-``fcs_err`` is discarded and counted.
+``fcs_err`` is discarded and counted. A receive clock may stop between frames, as at a
+link loss; its path takes frames again from the next ``sop`` once the clock runs.
 
 Output port
 ~~~~~~~~~~~
@@ -182,7 +185,8 @@ The flow table has ``FLOWS`` entries (8 in this design, set at trial synthesis).
      - First entry of the flow's descriptor region, in each path's descriptor memory
    * - ``region_size``
      - 11
-     - Entries in the region, 0 to 1,024; ``region_base + region_size`` at most 1,024
+     - Entries in the region, 0 to 1,024; ``region_base + region_size`` at most 1,024.
+       Regions of enabled flows must not overlap; the block does not check this.
    * - ``nominal_offset``
      - 16, signed
      - Expected arrival on B minus arrival on A, in core cycles, used until an offset is measured
@@ -256,7 +260,9 @@ One decision is taken per core cycle, for one flow, in round-robin order over th
 and the management reply. For that flow these rules apply, in order:
 
 1. A flow that is not synchronized takes its expected number from the first due good head
-   (the lower number when both are due, A on a tie) and becomes synchronized. While it
+   (the lower number when both are due, A on a tie) and becomes synchronized. Until then,
+   rule 4 drops every due bad head that rule 3 does not take, and rules 2 and 5 do not
+   apply. While it
    is synchronized, a good head more than 1,024 numbers from the expected number, either
    way, is dropped at once and counted as a duplicate when the other path's head is good,
    holds the expected number or is at most 1,024 ahead of it, and is more than 1,024
@@ -278,7 +284,7 @@ and the management reply. For that flow these rules apply, in order:
 4. A due bad head that does not hold the expected number is dropped.
 5. When no head holds the expected number and the good head nearest after it is due, the
    numbers in between are counted lost, the expected number moves to that head, and it is
-   played.
+   played, its twin on the other path being taken as in rule 3.
 
 A sender restart, or an entry rewritten for another stream, is a discontinuity. Until
 every copy sent before it has left the block (at most the flow's delay plus the path
@@ -389,7 +395,7 @@ answered once when no number is remembered, or when its number is newer than the
 remembered one. Otherwise it is the twin of a command already executed (or a stale one),
 and is dropped and counted as a duplicate command, without a reply. The remembered number
 is forgotten at core reset and after 87,500 core cycles (1 ms) without any management
-frame on either path, so a restarted processor can start again from any number. Twins
+frame on either path (one with ``fcs_err`` or over 1,518 bytes does not count), so a restarted processor can start again from any number. Twins
 arrive within about 40 us of each other, so they are still dropped.
 
 Each path has a request queue of two frames. A management frame that finds its queue full
@@ -408,7 +414,8 @@ Commands
    region_size`` over 1,024 is refused with status 2. An accepted write takes effect for
    frames whose match is looked up from the cycle after the write and returns the flow's
    offset to the new ``nominal_offset``. It keeps the synchronized bit and the expected
-   number (merge rule 1). Packets already
+   number (merge rule 1). When a write changes ``delay``, each copy already stored falls
+   due by the old or the new delay. Packets already
    stored for the flow still play under the merge rules after a flow is disabled, and a
    frame of the flow whose last beat arrives after the disable is discarded without a count.
 ``0x02`` read flow counters
@@ -541,6 +548,10 @@ Requests that meet
      - Outcome
    * - Flow-table write and a match of the same entry in the same cycle
      - The match uses the entry as it was before the write
+   * - A flow-table write and a decision of that flow in the same cycle
+     - The decision counts and changes the synchronized bit and the expected number as
+       usual; the offset returns to the new ``nominal_offset``, and a measurement in that
+       decision is dropped
    * - Counter read and an increment of that counter in the same cycle
      - The read returns the value before the increment; the increment is kept
    * - Management frames completing on both paths in the same cycle
@@ -584,8 +595,9 @@ the handshake that restarts it.
 
 A receive port takes frames whose ``sop`` comes 16 or more cycles of its receive clock
 after its own reset and the core reset have both been released. A frame that starts
-while either reset is asserted is discarded whole. One that starts after both releases
-but before those 16 cycles may be taken or discarded, and is never passed in part. The
+while either reset is asserted is discarded whole without a count. One that starts after
+both releases but before those 16 cycles may be taken or discarded without a count, and
+is never passed in part. The
 port opens about 5 receive cycles after the later release, but the synchronizers of the
 two resets leave that point uncertain by up to three receive cycles, so only the bound is
 given. The output port offers nothing until 4 core

@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 1f33ce6..5ae87f1 100644
+index ce3e3ec..fa4dfde 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -412,7 +412,7 @@ Commands
+@@ -419,7 +419,7 @@ Commands
     stored for the flow still play under the merge rules after a flow is disabled, and a
     frame of the flow whose last beat arrives after the disable is discarded without a count.
  ``0x02`` read flow counters
@@ -11,7 +11,7 @@ index 1f33ce6..5ae87f1 100644
  ``0x03`` read global counters
     Returns the seven global counters.
  
-@@ -456,8 +456,8 @@ the low five bits of the request's flow field.
+@@ -463,8 +463,8 @@ the low five bits of the request's flow field.
       - status
       - 0 done, 1 refused (region change on a live flow), 2 bad request
     * - 23
@@ -22,7 +22,7 @@ index 1f33ce6..5ae87f1 100644
     * - 24 to 51
       - counters
       - seven 32-bit counters in the order of the tables below (opcodes 0x02 and 0x03), else 0
-@@ -465,6 +465,24 @@ the low five bits of the request's flow field.
+@@ -472,6 +472,24 @@ the low five bits of the request's flow field.
       - reserved
       - 0
  
@@ -47,7 +47,7 @@ index 1f33ce6..5ae87f1 100644
  Counters
  --------
  
-@@ -552,6 +570,9 @@ Requests that meet
+@@ -563,6 +581,9 @@ Requests that meet
       - The arriving frame is discarded whole and counted; stored frames are untouched
     * - Several decisions that change one flow's counters with a read of them
       - Order is free between flows; within a flow, the read sees every decision before it
