@@ -188,9 +188,8 @@ Parser to management unit and counters
 
 ``mgmt_valid`` pulses once for each complete, error-free management frame, with
 ``mgmt_frame`` (512 bits) holding bytes 0 to 63 of the frame, byte *i* in bits
-``[8i+7:8i]``, zero beyond the frame's end. Event pulses: ``ev_unmatched``,
-``ev_errored``, and ``ev_bad`` with ``ev_flow`` for a matched frame stored with a bad
-verdict.
+``[8i+7:8i]``, zero beyond the frame's end. Event pulses: ``ev_unmatched`` and
+``ev_errored``.
 
 Flow table outputs
 ~~~~~~~~~~~~~~~~~~
@@ -203,8 +202,10 @@ is ``tw_valid``, ``tw_flow`` and ``tw_entry``, whose packing ``flow_table`` defi
 Delay line to counters
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``ev_overflow`` with ``ev_overflow_flow``: a frame discarded because the ring or its
-region was full.
+``ev_bad``: a matched frame stored with a bad verdict. ``ev_overflow``: a matched frame
+of a live flow discarded because the ring or its region was full. Both come a cycle after
+the frame's ``eop`` beat, with the frame's flow on ``ev_flow``. A frame that is not stored
+is never counted as bad, so a bad copy discarded for space counts only as an overflow.
 
 Merge selector, management unit and counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -285,8 +286,8 @@ delayed by exactly four cycles, so that ``wr_commit``, ``wr_flow``, ``wr_seq``,
 ``wr_good`` and ``wr_length`` ride on the ``eop`` beat. ``mgmt_valid`` comes one cycle
 after the ``eop`` beat enters.
 
-Each frame gives at most one of ``ev_errored``, ``ev_unmatched`` and ``ev_bad``, errored
-first. A frame over 1,518 bytes without FCS is discarded and counted as unmatched,
+Each frame gives at most one of ``ev_errored``, ``ev_unmatched`` and ``wr_commit``,
+errored first. A frame over 1,518 bytes without FCS is discarded and counted as unmatched,
 management frames included. A management-tagged frame under 56 bytes is unmatched, and
 one that ends bad is errored. The fragment check reads only MF and the offset, and the
 RTP check only the version.
@@ -352,6 +353,10 @@ Some points the merge rules leave open are settled so:
   carry the next packet's number while that packet's good copy is on the other path.
 * ``dec_valid`` pulses for every decision, including one that only clears the
   synchronized bit.
+* A decision in the cycle of a write of the flow's entry (``flow_written``) sets or
+  clears the synchronized bit and moves the expected number as any other decision does.
+  The write still returns the offset to ``nominal_offset``, so a measurement in that
+  decision is dropped.
 * ``flow_idle`` means no descriptor in either region and nothing in the head queues.
 
 Read pipeline and latency
@@ -380,6 +385,15 @@ word. The egress unpacker has a four-word FIFO whose free entries are lent to th
 sequencing as credits, so a word is read only when it has room. If ``out_ready`` was low
 shortly before a decision, words of earlier packets leave first, and the 8-cycle bound
 holds once ``out_ready`` has been high long enough for them to drain.
+
+Two assertions in the RTL check requirement 3 in every bench run. ``decision_in_one_cycle``
+in the merge selector requires the read address of a play to be registered, in
+``read_address`` or in ``next_start``, at the end of its decision cycle.
+``first_beat_in_time`` in the top requires a play decided while nothing of an earlier
+packet is left in the sequencer, the memories or the egress unpacker to offer its first
+beat at most 8 cycles after the decision, unless ``out_ready`` was low in between. Over
+the twelve bench runs the first beat comes 7 or 8 cycles after such a decision: the same
+check with a bound of 7 fails (``make review-cases``).
 
 A reply's grant is a registered pulse one cycle after its decision, in which the egress
 takes ``reply_data``. A new reply is not granted until the previous reply's words have
