@@ -36,9 +36,33 @@ start = "build/eco/results/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
 reason = "a functional change taken in metal on the kit update ECO's database: spare cells are connected in place"
-# The spare flops that become the new registers take the register names of the patched
-# netlist, so the clock tree lists them under new names on the same clock nets.
-except = ["spare_*_sdfrbpq_1_*", "u_merge.gen_state*.last_b*", "u_mgmt.service*"]
+# The ten spare flops that become the new registers take the register names of the
+# patched netlist, so the clock tree sees each of them removed under its spare name and
+# added under its register name, on the same clock net. They are listed by name, as the
+# metal ECO's change list gives them (make metal, laid out at THREADS=8), so that every
+# other spare flop is still compared.
+except = [
+    "spare_06_sdfrbpq_1_3",
+    "spare_06_sdfrbpq_1_0",
+    "spare_06_sdfrbpq_1_1",
+    "spare_06_sdfrbpq_1_2",
+    "spare_05_sdfrbpq_1_3",
+    "spare_03_sdfrbpq_1_0",
+    "spare_03_sdfrbpq_1_3",
+    "spare_03_sdfrbpq_1_1",
+    "spare_31_sdfrbpq_1_2",
+    "spare_31_sdfrbpq_1_1",
+    "u_merge.gen_state[0].last_b$_DFFE_PN0P_",
+    "u_merge.gen_state[1].last_b$_DFFE_PN0P_",
+    "u_merge.gen_state[2].last_b$_DFFE_PN0P_",
+    "u_merge.gen_state[3].last_b$_DFFE_PN0P_",
+    "u_merge.gen_state[4].last_b$_DFFE_PN0P_",
+    "u_merge.gen_state[5].last_b$_DFFE_PN0P_",
+    "u_merge.gen_state[6].last_b$_DFFE_PN0P_",
+    "u_merge.gen_state[7].last_b$_DFFE_PN0P_",
+    "u_mgmt.service[0]$_DFFE_PN0P_",
+    "u_mgmt.service[1]$_DFFE_PN0P_",
+]
 
 # what the ECO changed, recorded
 [[goal]]
