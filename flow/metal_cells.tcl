@@ -109,7 +109,8 @@ proc gate {name function pins {near {}}} {
 # Gates take spares in the order they are listed here. Each group takes the free spares
 # nearest one place, so that it fills the clusters there in turn: the last-path logic
 # between the registered decision and the synchronized bits, the held state at the
-# management unit's state and the reply bits at the reply registers. A flop sits by its
+# management unit's state and the reply bits at the reply registers. The selections
+# follow their inputs. A flop sits by its
 # next-state multiplexer.
 
 # the path of a play, loaded into the read sequencer in the cycle before
@@ -134,12 +135,12 @@ for {set flow 0} {$flow < $flows} {incr flow} {
     set gate_register(last_b_$flow) "u_merge.gen_state\[$flow\].last_b"
 }
 
-# selection by the request's flow, both kinds beside the synchronized bits, so that the
-# flow index reaches one place
-set synced_place {}
-for {set flow 0} {$flow < $flows} {incr flow} { lappend synced_place synced_$flow }
+# Selection by the request's flow. Each multiplexer takes the spare nearest its data
+# inputs, so the tree follows the bits it selects. With the last-path logic filling the
+# clusters beside the synchronized bits, one place for the whole tree spread it over
+# clusters far apart, and the flow index then found no repeater in reach.
 proc selection {kind} {
-    set here $::synced_place
+    set here {}
     for {set pair 0} {$pair < 4} {incr pair} {
         gate ${kind}_select0_$pair mux2 [list A0 ${kind}_[expr {2 * $pair}] A1 ${kind}_[expr {2 * $pair + 1}] S flow_0] $here
     }
@@ -483,10 +484,17 @@ for {set k 0} {$k < [llength $nets]} {incr k} {
         }
     }
     # Where the near groups leave no room for the buffers, every group goes behind one.
+    # Where the groups lie on both sides of the driver, so that their buffers do not fit
+    # in one tree either, a single buffer toward all the loads takes the whole net, and
+    # its own net is repeated in turn.
     set before $free(buf)
     if {[llength $far] && [catch { trial_repeaters $driver_place $kept $far }]} {
+        set free(buf) $before
         set far [groups_of $net_loads($net)]
         set kept {}
+        if {[catch { trial_repeaters $driver_place $kept $far }]} {
+            set far [list $net_loads($net)]
+        }
     }
     set free(buf) $before
     foreach group $far {
