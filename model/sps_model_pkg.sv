@@ -38,6 +38,9 @@ package sps_model_pkg;
   // Cycles the block may take for each decision on one flow when several are due at
   // once: the head's refill from the descriptor memory and a turn of the round robin.
   localparam int DECISION_CYCLES = 16;
+  // A frame's match is looked up no later than this many cycles after its first word
+  // at the port: its header words, then the receive crossing and parser.
+  localparam int LOOKUP_LAG      = 40;
 
   // flow counters
   localparam int C_PLAYED = 0, C_LOST = 1, C_DUP = 2, C_BAD_A = 3, C_BAD_B = 4,
@@ -266,6 +269,13 @@ package sps_model_pkg;
     longint      rx_reset_t [2];
     longint      core_reset_t;
 
+    // The entry of a flow before a write disabled it, that write's cycle and number, and
+    // the cycle its reply was seen leaving (-1 before)
+    flow_entry   disabled [FLOWS];
+    longint      disabled_t [FLOWS];
+    bit [15:0]   disabled_number [FLOWS];
+    longint      disabled_seen [FLOWS];
+
     longint      now_t;
     longint      ready_low;
     longint      merge_slack;
@@ -299,6 +309,7 @@ package sps_model_pkg;
         off[f] = 0;
         owed[f] = 0;
         last_activity[f] = -(longint'(1) << 40);
+        disabled[f] = null;
         for (int p = 0; p < 2; p++) begin
           fifo[2*f+p].delete();
           region_hi[f][p] = 0;
@@ -367,9 +378,9 @@ package sps_model_pkg;
     // the frame or started it while a reset was asserted: the frame is discarded and may
     // be counted as errored. cut is 2 for a start after the resets are released but
     // before the port is ready, which the block may take or discard. cut is 3 for a
-    // frame that rx_cut has already counted.
-    function frame_class_t frame_in(int p, bytes_t d, bit fcs_err, int cut, longint t,
-                                    int unsigned pkt_id, output int flow_out,
+    // frame that rx_cut has already counted. sop_t is the cycle of its first word.
+    function frame_class_t frame_in(int p, bytes_t d, bit fcs_err, int cut, longint sop_t,
+                                    longint t, int unsigned pkt_id, output int flow_out,
                                     output bit [15:0] seq_out);
       frame_class_t cls;
       int n = d.size();
@@ -408,7 +419,7 @@ package sps_model_pkg;
         note_recent(p, t, CL_MGMT, -1, null);
         return CL_MGMT;
       end
-      cls = media_in(p, d, t, pkt_id, flow_out, seq_out, c);
+      cls = media_in(p, d, sop_t, t, pkt_id, flow_out, seq_out, c);
       note_recent(p, t, cls, flow_out, c);
       if (cut == 2) begin
         // judged like a frame caught by a receive reset
@@ -440,7 +451,7 @@ package sps_model_pkg;
     endfunction
 
     // Layout check, table match and checksum verdict of a media frame
-    function frame_class_t media_in(int p, const ref bytes_t d, input longint t,
+    function frame_class_t media_in(int p, const ref bytes_t d, input longint sop_t, input longint t,
                                     input int unsigned pkt_id, output int flow_out,
                                     output bit [15:0] seq_out, output copy_t c);
       int n = d.size();
@@ -476,6 +487,7 @@ package sps_model_pkg;
           break;
         end
       if (flow < 0) begin
+        if (looked_up_before_disable(p, vlan, src, dst, port, sop_t, t)) return CL_DISCARDED;
         gc[p ? G_UNM_B : G_UNM_A].add(t);
         return CL_UNMATCHED;
       end
@@ -530,6 +542,34 @@ package sps_model_pkg;
         else         fc[flow][p ? C_BAD_B : C_BAD_A].add(t);
       end
       return good ? CL_GOOD : CL_BAD;
+    endfunction
+
+    // A frame whose match was looked up before a write disabled its flow, and whose last
+    // word came after it, is discarded without a count. The write takes effect at most
+    // PARSE_SLACK cycles after its arrival, and surely once its reply has left. Where the
+    // lookup may fall on either side of it, the frame may also count as unmatched.
+    function bit looked_up_before_disable(int p, bit [11:0] vlan, bit [31:0] src, bit [31:0] dst,
+                                          bit [15:0] port, longint sop_t, longint t);
+      for (int f = 0; f < FLOWS; f++) begin
+        flow_entry e = disabled[f];
+        if (e == null || e.vlan[p] != vlan || e.src[p] != src || e.dst[p] != dst || e.port[p] != port)
+          continue;
+        if (sop_t >= disabled_t[f] + PARSE_SLACK || (disabled_seen[f] >= 0 && sop_t >= disabled_seen[f]))
+          return 0;
+        if (sop_t + LOOKUP_LAG > disabled_t[f]) gc[p ? G_UNM_B : G_UNM_A].add_maybe();
+        // the block may still see the last word of such a frame before the write
+        if (t - disabled_t[f] < LOOKUP_LAG)
+          issue($sformatf("frame of flow %0d ended %0d cycles after the write that disabled it", f,
+                          t - disabled_t[f]));
+        return 1;
+      end
+      return 0;
+    endfunction
+
+    // The reply to command n left the block by cycle t
+    function void reply_left(bit [15:0] n, longint t);
+      for (int f = 0; f < FLOWS; f++)
+        if (disabled[f] != null && disabled_seen[f] < 0 && disabled_number[f] == n) disabled_seen[f] = t;
     endfunction
 
     // Storage release, low bound at the decision, high bound when the read is seen done
@@ -955,6 +995,12 @@ package sps_model_pkg;
         if (!flow_idle_hi(f) || t - last_activity[f] < FREE_SLACK)
           issue($sformatf("region write of flow %0d too close to its last packet", f));
       end
+      if (tbl[f].enable && !e.enable) begin
+        disabled[f] = tbl[f];
+        disabled_t[f] = t;
+        disabled_number[f] = get16(d, 18);
+        disabled_seen[f] = -1;
+      end else if (e.enable) disabled[f] = null;
       // the flow stays synchronized on its expected number
       tbl[f] = e;
       off[f] = e.offset;

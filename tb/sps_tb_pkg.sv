@@ -261,6 +261,7 @@ package sps_tb_pkg;
     // filled in by the driver
     int           cut;
     bit           skipped;
+    longint       sop_cycle;
     longint       eop_cycle;
   endclass
 

@@ -152,6 +152,7 @@ module tb_mac #(
           else if (edge_next < ready_at) cur_cut = 2;
           else cur_cut = 0;
           tx_sop_cycle[PATH] = core_cycle;
+          cur.sop_cycle = core_cycle;
           tx_clean[PATH] = cur_cut == 0;
           tx_counted[PATH] = 0;
           // keep the fraction of a cycle, so the average rate is exact

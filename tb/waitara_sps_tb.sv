@@ -280,7 +280,8 @@ module waitara_sps_tb;
           k = i;
       ev = port_events[k];
       port_events.delete(k);
-      cls = model.frame_in(ev.path, ev.data, ev.fcs_err, ev.cut, ev.eop_cycle, ev.pkt_id, fl, sq);
+      cls = model.frame_in(ev.path, ev.data, ev.fcs_err, ev.cut, ev.sop_cycle, ev.eop_cycle, ev.pkt_id,
+                           fl, sq);
       if (intent_check && !ev.cut && ev.eop_cycle > model.core_reset_t && cls != ev.intent &&
           !(overflow_ok && cls == CL_OVERFLOW && ev.intent inside {CL_GOOD, CL_BAD}))
         fail($sformatf("bench: frame id %0d on path %s meant as %s was taken as %s by the model",
@@ -444,6 +445,7 @@ module waitara_sps_tb;
       end
       c.r = exp_reply.pop_front().r;
     end
+    model.reply_left(n, core_cycle);
     reply_cmp.push_back(c);
     reply_seen[int'(n)] = 1;
     reply_got[int'(n)] = d;
