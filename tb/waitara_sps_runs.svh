@@ -472,6 +472,97 @@
     at_time(t + 2000.0 * period_core);
     drain();
     read_all(rd, gr);
+    bad_not_stored();
+    bad_after_disable();
+  endtask
+
+  // A core reset with no command in flight, then a wait until both ports take frames
+  task automatic core_reset_idle();
+    settle_mgmt();
+    apply_reset(1, 0, 0, 32);
+    core_edges(20);
+  endtask
+
+  function automatic void expect_counts(const ref bytes_t got, input int f, input int index [],
+                                        input int unsigned value [], input string where);
+    string names [7] = '{"played", "lost", "duplicates", "bad_a", "bad_b", "overflow_a", "overflow_b"};
+    foreach (index[i])
+      if (ctr(got, index[i]) != value[i])
+        fail($sformatf("%s: flow %0d %s is %0d, expected %0d", where, f, names[index[i]],
+                       ctr(got, index[i]), value[i]));
+  endfunction
+
+  // Bad copies that find their region full count as overflows only. Flow 0 has a region
+  // of size 0 and gets six packets, every A copy with a bad IPv4 checksum and every other
+  // B copy with a bad UDP checksum. Flow 1 has two entries, filled by two good packets
+  // held for 3,000 cycles, so the four bad ones after them find the region full.
+  task automatic bad_not_stored();
+    bytes_t got;
+    int unsigned id;
+    real t;
+    core_reset_idle();
+    skew_ns[0] = 0.0;
+    skew_ns[1] = 0.0;
+    cfg[0] = make_entry(0, 200, 0, 0, 0);
+    cfg[1] = make_entry(1, 3000, 0, REGION, 2);
+    write_flow(0, cfg[0]);
+    write_flow(1, cfg[1]);
+
+    t = $realtime + 200.0;
+    for (int i = 0; i < 6; i++) begin
+      real ti = t + 1000.0 * real'(i);
+      id = emit(0, next_seq[0], 60, ti, ti, IMP_BAD_IP, i % 2 ? IMP_BAD_UDP : IMP_NONE);
+      meant(id, CL_OVERFLOW);
+      next_seq[0]++;
+      id = emit(1, next_seq[1], 60, ti + 500.0, ti + 500.0, i < 2 ? IMP_NONE : IMP_BAD_IP,
+                i < 2 ? IMP_NONE : IMP_BAD_UDP);
+      if (i >= 2) meant(id, CL_OVERFLOW);
+      next_seq[1]++;
+    end
+    drain();
+
+    command(8'h02, 0, null, 3, 0.0, 0, got);
+    expect_counts(got, 0, '{C_BAD_A, C_BAD_B, C_OVF_A, C_OVF_B}, '{0, 0, 6, 6}, "region of size 0");
+    command(8'h02, 1, null, 3, 0.0, 0, got);
+    expect_counts(got, 1, '{C_PLAYED, C_BAD_A, C_BAD_B, C_OVF_A, C_OVF_B}, '{2, 0, 0, 4, 4},
+                  "region of two entries");
+  endtask
+
+  // A 1,518-byte frame of flow 0 with a bad IPv4 checksum on path A, looked up while the
+  // flow is enabled. A write on path B that disables the flow, keeping its region,
+  // completes about 60 cycles before the frame's last word, so the frame is discarded
+  // without a count.
+  task automatic bad_after_disable();
+    localparam int BEFORE_END = 60;
+    bytes_t got, was;
+    flow_entry e;
+    tx_frame big;
+    int unsigned id;
+    longint write_end;
+    core_reset_idle();
+    skew_ns[0] = 100.0 * period_core;
+    cfg[0] = make_entry(0, 1000, 100, 0, REGION);
+    write_flow(0, cfg[0]);
+    command(8'h02, 0, null, 3, 0.0, 0, was);
+    id = emit(0, next_seq[0], 1518, $realtime + 200.0, 0.0, IMP_BAD_IP, IMP_SKIP);
+    next_seq[0]++;
+    meant(id, CL_DISCARDED);
+    foreach (txq[0][i]) if (txq[0][i].pkt_id == id) big = txq[0][i];
+
+    // the write's 8 words end BEFORE_END cycles before the last of the frame's 190
+    after_sop(0, 190 - int'(real'(BEFORE_END) * period_core / RX_PERIOD_NS) - 8);
+    e = cfg[0].copy();
+    e.enable = 0;
+    write_flow(0, e, 0, 0, 2);
+    write_end = model.last_mgmt;
+    drain();
+    info($sformatf("flow 0 disabled %0d cycles before the last word of a frame that began %0d cycles before it",
+                   big.eop_cycle - write_end, write_end - big.sop_cycle));
+    command(8'h02, 0, null, 3, 0.0, 0, got);
+    expect_counts(got, 0, '{C_BAD_A, C_OVF_A}, '{ctr(was, C_BAD_A), ctr(was, C_OVF_A)},
+                  "frame ending after its flow's disable");
+    cmd(8'h03, 0, null, 0);
+    core_edges(2 * PARSE_SLACK);
   endtask
 
   // Receive resets: each alone mid-frame, both together, at the minimum length from a

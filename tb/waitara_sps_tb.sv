@@ -804,6 +804,12 @@ module waitara_sps_tb;
     return id;
   endfunction
 
+  // The class the bench means for the queued copies of packet id
+  function automatic void meant(int unsigned id, frame_class_t cls);
+    for (int p = 0; p < 2; p++)
+      foreach (txq[p][i]) if (txq[p][i].pkt_id == id) txq[p][i].intent = cls;
+  endfunction
+
   // One packet of flow f in the slot starting at t, with the faults of the current run
   function automatic void packet(int f, int len, real t);
     real ta = t + (skew_ns[f] < 0 ? -skew_ns[f] : 0.0);
