@@ -136,6 +136,7 @@ package sps_tb_pkg;
   // Frame faults, each on one copy
   typedef enum int {
     IMP_NONE, IMP_SKIP, IMP_FCS, IMP_BAD_IP, IMP_BAD_UDP, IMP_BAD_LEN, IMP_SHORT, IMP_SEQ,
+    IMP_LEN_WRAP,
     // malformed or foreign frames
     IMP_VLAN, IMP_SRC, IMP_DST, IMP_PORT, IMP_TPID, IMP_ETYPE, IMP_IHL, IMP_MF, IMP_FRAG,
     IMP_PROTO, IMP_UDPLEN, IMP_RTPVER, IMP_RUNT, IMP_OVERSIZE, IMP_MGMT_ETYPE
@@ -170,6 +171,14 @@ package sps_tb_pkg;
       IMP_SEQ: begin
         put16(d, 48, arg);
         if (d[44] == 0 && d[45] == 0) put16(d, 44, 16'h0BAD);
+        return CL_BAD;
+      end
+      IMP_LEN_WRAP: begin
+        // IPv4 total length arg, and a UDP length whose sum with 20 wraps to it at 2^16
+        put16(d, 20, arg);
+        put16(d, 42, 16'(arg - 20));
+        put16(d, 44, 0);
+        fix_ip_csum(d);
         return CL_BAD;
       end
       IMP_VLAN: d[15] ^= 8'h20;

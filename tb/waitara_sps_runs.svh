@@ -473,6 +473,7 @@
     drain();
     read_all(rd, gr);
     bad_not_stored();
+    length_wrap();
     bad_after_disable();
   endtask
 
@@ -526,6 +527,28 @@
     command(8'h02, 1, null, 3, 0.0, 0, got);
     expect_counts(got, 1, '{C_PLAYED, C_BAD_A, C_BAD_B, C_OVF_A, C_OVF_B}, '{2, 0, 0, 4, 4},
                   "region of two entries");
+  endtask
+
+  // IPv4 total length 14 against a UDP length of 65,530, then 19 against 65,535, each
+  // with a right IPv4 checksum and a zero UDP checksum. 20 plus the UDP length equals the
+  // total length only modulo 2^16, so every copy is bad. A good packet comes before and
+  // after them.
+  task automatic length_wrap();
+    bytes_t got;
+    real t;
+    core_reset_idle();
+    skew_ns[0] = 100.0 * period_core;
+    cfg[0] = make_entry(0, 1000, 100, 0, REGION);
+    write_flow(0, cfg[0]);
+
+    t = $realtime + 200.0;
+    send_packet(0, t);
+    send_packet(0, t + 1000.0, IMP_LEN_WRAP, IMP_LEN_WRAP, 14, 14);
+    send_packet(0, t + 2000.0, IMP_LEN_WRAP, IMP_LEN_WRAP, 19, 19);
+    send_packet(0, t + 3000.0);
+    drain();
+    command(8'h02, 0, null, 3, 0.0, 0, got);
+    expect_counts(got, 0, '{C_PLAYED, C_BAD_A, C_BAD_B}, '{2, 2, 2}, "lengths wrapping at 2^16");
   endtask
 
   // A 1,518-byte frame of flow 0 with a bad IPv4 checksum on path A, looked up while the
