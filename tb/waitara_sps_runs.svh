@@ -886,4 +886,89 @@
     expect_no_overflow(rd);
     if (repeated != 0 || reordered != 0)
       fail($sformatf("%0d packets left twice and %0d after a later packet of their flow", repeated, reordered));
+    write_in_decision();
+  endtask
+
+  // Arrival of the copy of packet seq of flow f that the model holds on path p, or -1
+  function automatic longint arrival_of(int f, int p, bit [15:0] seq);
+    foreach (model.fifo[2*f+p][i])
+      if (model.fifo[2*f+p][i].seq == seq) return model.fifo[2*f+p][i].arrival;
+    return -1;
+  endfunction
+
+  // An entry write in the cycle of a flow's first decision must keep the synchronized
+  // bit. Every flow, delay 300 and offset 0, gets A's 1000 alone at t0, B's 999 at
+  // t0 + 100 and B's 1000 at t0 + 200, so A's 1000 plays at t0 + 300 and B's copies are
+  // dropped behind it. A write of the same fields completes on path B about 300 cycles
+  // after t0.
+  //
+  // The write and the decision cross from different receive clocks, so the write's start
+  // steps by one receive period from flow to flow (8 steps, 4.5 core cycles), and each
+  // round repeats the sweep a third of a core cycle later. 154 core cycles are 275
+  // receive periods to within 0.2 ns, so the phases hold across a round. A wide sweep on
+  // the RTL put the decision at write starts 3,432 to 3,447 ns after A's 1000.
+  task automatic write_in_decision();
+    localparam int DELAY = 300;
+    localparam int ROUNDS = 3;
+    localparam int STAGGER = 154;
+    localparam real CENTRE_NS = 3440.0;
+    bytes_t got;
+    int unsigned id [FLOWS];
+    int unsigned number [FLOWS];
+    longint arrival [FLOWS];
+    longint written [FLOWS];
+    int replies_first, packets_first;
+    int repeated_before = repeated;
+    real t;
+    for (int round = 0; round < ROUNDS; round++) begin
+      core_reset_idle();
+      for (int f = 0; f < FLOWS; f++) begin
+        skew_ns[f] = 0.0;
+        cfg[f] = make_entry(f, DELAY, 0, 32 * f, 32);
+        write_flow(f, cfg[f]);
+      end
+
+      t = $realtime + 200.0 + real'(round) * period_core / 3.0;
+      for (int f = 0; f < FLOWS; f++) begin
+        real tf = t + real'(STAGGER * f) * period_core;
+        id[f] = emit(f, 16'd1000, 60, tf, tf + 200.0 * period_core);
+        void'(emit(f, 16'd999, 60, 0.0, tf + 100.0 * period_core, IMP_SKIP));
+      end
+      for (int f = 0; f < FLOWS; f++) begin
+        real tf = t + real'(STAGGER * f) * period_core;
+        arrival[f] = -1;
+        while (arrival[f] < 0) begin
+          @(posedge clk_core);
+          arrival[f] = arrival_of(f, 0, 16'd1000);
+        end
+        at_time(tf + CENTRE_NS + RX_PERIOD_NS * (real'(f) - 3.5));
+        number[f] = proc_number;
+        write_flow(f, cfg[f], 0, 0, 2);
+        written[f] = model.last_mgmt;
+      end
+      drain(5000);
+
+      replies_first = 0;
+      packets_first = 0;
+      for (int f = 0; f < FLOWS; f++) begin
+        longint start = media_start.exists(id[f]) ? media_start[id[f]] : -1;
+        longint replied = reply_start.exists(int'(number[f])) ? reply_start[int'(number[f])] : -1;
+        string where = $sformatf("write %0d cycles after A's 1000", written[f] - arrival[f]);
+        command(8'h02, f, null, 3, 0.0, 0, got);
+        expect_counts(got, f, '{C_PLAYED, C_DUP}, '{1, 2}, where);
+        info($sformatf("flow %0d: %s, reply at %0d, packet at %0d, played %0d", f, where,
+                       replied - arrival[f], start - arrival[f], ctr(got, C_PLAYED)));
+        if (start >= 0 && replied >= 0) begin
+          if (replied < start) replies_first++;
+          else packets_first++;
+        end
+      end
+      // the order of reply and packet flips beside the decision
+      if (replies_first == 0 || packets_first == 0)
+        fail($sformatf("bench: round %0d of entry writes does not span the decision: %0d replies before their packet, %0d after",
+                       round, replies_first, packets_first));
+    end
+    if (repeated != repeated_before)
+      fail($sformatf("%0d packets left twice after entry writes", repeated - repeated_before));
+    core_edges(2 * PARSE_SLACK);
   endtask

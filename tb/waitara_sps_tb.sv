@@ -205,6 +205,7 @@ module waitara_sps_tb;
   longint   avail = 0;
   longint   ready_low_cycles = 0;
   longint   last_beat_cycle = 0;
+  longint   pkt_start_cycle = 0;
 
   // figures and statistics
   bit       measure = 0;
@@ -227,6 +228,8 @@ module waitara_sps_tb;
   bit       overflow_ok = 0;
   int       reply_seen [int];
   bytes_t   reply_got [int];
+  longint   media_start [int unsigned];
+  longint   reply_start [int];
 
   function automatic int beats_of(int n);
     return (n + 15) / 16;
@@ -368,6 +371,7 @@ module waitara_sps_tb;
     media_seen++;
     if (d.size() >= 54) begin
       id = get32(d, 50);
+      if (!media_start.exists(id)) media_start[id] = pkt_start_cycle;
       if (out_count.exists(id)) begin
         out_count[id]++;
         repeated++;
@@ -430,6 +434,7 @@ module waitara_sps_tb;
     compare_t c = new;
     bit [15:0] n = d.size() >= 20 ? get16(d, 18) : 0;
     replies_seen++;
+    reply_start[int'(n)] = pkt_start_cycle;
     c.got = d;
     c.flow = f;
     if (model.loose) begin
@@ -501,6 +506,7 @@ module waitara_sps_tb;
       pkt.delete();
       pkt_mgmt = out_mgmt;
       pkt_flow = out_flow;
+      pkt_start_cycle = core_cycle;
       first_beat();
     end else begin
       if (out_sop === 1'b1) fail("out_sop inside a packet: beats of two packets are mixed");
