@@ -1,8 +1,8 @@
 diff --git a/model/sps_model_pkg.sv b/model/sps_model_pkg.sv
-index e4fc8da..ae95233 100644
+index 72715ed..3f06ff4 100644
 --- a/model/sps_model_pkg.sv
 +++ b/model/sps_model_pkg.sv
-@@ -198,6 +198,45 @@ package sps_model_pkg;
+@@ -201,6 +201,45 @@ package sps_model_pkg;
      copy_t       twin;
    endclass
  
@@ -48,7 +48,7 @@ index e4fc8da..ae95233 100644
    // A management reply the block must send
    class reply_t;
      bytes_t      data;
-@@ -214,6 +253,9 @@ package sps_model_pkg;
+@@ -217,6 +256,9 @@ package sps_model_pkg;
      bit          sum_check;
      int unsigned sum_lo;
      int unsigned sum_hi;
@@ -58,7 +58,7 @@ index e4fc8da..ae95233 100644
    endclass
  
    // A frame as it came off one port, kept briefly for a receive reset that follows
-@@ -229,6 +271,7 @@ package sps_model_pkg;
+@@ -232,6 +274,7 @@ package sps_model_pkg;
      counter      fc [FLOWS][7];
      counter      gc [7];
      counter      obs_played [FLOWS];
@@ -66,7 +66,7 @@ index e4fc8da..ae95233 100644
      copy_t       fifo [2*FLOWS][$];
      bit          synced [FLOWS];
      bit [15:0]   expected [FLOWS];
-@@ -294,6 +337,7 @@ package sps_model_pkg;
+@@ -304,6 +347,7 @@ package sps_model_pkg;
          tbl[f] = new;
          obs_played[f].clear();
          for (int c = 0; c < 7; c++) fc[f][c].clear();
@@ -74,7 +74,7 @@ index e4fc8da..ae95233 100644
          synced[f] = 0;
          expected[f] = 0;
          off[f] = 0;
-@@ -654,7 +698,10 @@ package sps_model_pkg;
+@@ -694,7 +738,10 @@ package sps_model_pkg;
  
            // otherwise a good head far behind ends synchronization
            for (int p = 0; p < 2; p++)
@@ -86,7 +86,7 @@ index e4fc8da..ae95233 100644
          end
  
          if (!synced[f]) begin
-@@ -810,6 +857,7 @@ package sps_model_pkg;
+@@ -850,6 +897,7 @@ package sps_model_pkg;
          fc[f][C_PLAYED].add(t);
          if (twin != null) count_dup(f, twin);
        end
@@ -94,7 +94,7 @@ index e4fc8da..ae95233 100644
        // both copies are released when the packet is seen leaving
        unpend(c);
        if (twin != null) unpend(twin);
-@@ -974,6 +1022,11 @@ package sps_model_pkg;
+@@ -1020,6 +1068,11 @@ package sps_model_pkg;
          end
          r.hi[i] = c.hi;
        end
@@ -107,10 +107,10 @@ index e4fc8da..ae95233 100644
          r.sum_check = 1;
          r.sum_lo = r.lo[G_MDROP_A] + r.lo[G_MDROP_B] + r.lo[G_DUPCMD] + sum_extra;
 diff --git a/tb/README.rst b/tb/README.rst
-index f24494a..e629b90 100644
+index 36a8ac9..a980c05 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -84,6 +84,13 @@ The output monitor checks, from the first core reset on:
+@@ -85,6 +85,13 @@ The output monitor checks, from the first core reset on:
    that never comes.
  * Every reply equals the predicted reply: addresses, number, opcode, flow, status, zero
    fields, and each counter within the model's bounds.
@@ -124,7 +124,7 @@ index f24494a..e629b90 100644
  * Timing, described below.
  * The model's own view of each frame (good, bad, unmatched, errored, management) must
    agree with what the bench meant to send, except that a frame may be discarded for
-@@ -93,6 +100,7 @@ At the end of each run the traffic is drained and every flow's counters and the
+@@ -94,6 +101,7 @@ At the end of each run the traffic is drained and every flow's counters and the
  counters are read. The drain waits until the output has been idle for 300 cycles, because
  packets that may or may not come can still be queued behind a backlog. Nothing is then in
  flight, so the bounds are exact, except where a reset or a full ring left an outcome open.
@@ -132,7 +132,7 @@ index f24494a..e629b90 100644
  
  Timing
  ~~~~~~
-@@ -155,6 +163,14 @@ traffic is judged against the model's count from 64 cycles before the command (2
+@@ -156,6 +164,14 @@ traffic is judged against the model's count from 64 cycles before the command (2
  the merge counters, and only monotonic bounds during ``out_ready`` pauses) to 64 cycles
  after it, and ``played`` is at least the packets of the flow already seen leaving.
  
@@ -147,7 +147,7 @@ index f24494a..e629b90 100644
  Ring use has a low and a high bound too. The low bound counts only frames surely stored
  and releases a copy at its decision, except that a played packet longer than 512 bytes
  keeps its space until at most 512 bytes of it are left to leave. The interface
-@@ -261,12 +277,24 @@ Runs
+@@ -271,12 +287,24 @@ Runs
         before A sends again, must count it in ``errored_a``.
       - DR-6, DR-14; receive resets, first frame taken, errored counter
     * - ``resets_core``
@@ -176,21 +176,49 @@ index f24494a..e629b90 100644
     * - ``merge_findings``
       - One flow for each case that the merge models found, all running together with
         light traffic on flow 7, and no packet may leave twice or after a later one
-@@ -325,14 +353,19 @@ The model takes these readings where the interface leaves room:
+@@ -306,7 +334,8 @@ Runs
+        entry with the same fields on path B. The writes start one receive period apart
+        from flow to flow, across the cycle of the first decision. Only A's 1000 may play,
+        with ``played`` 1 and ``duplicates`` 2 on every flow, and in every round some
+-       replies must leave before their packet and some after it.
++       replies must leave before their packet and some after it. Byte 23 of each flow's
++       read must be 01 (synchronized, last played from A).
+      - Merge protocol models, Findings (two bad heads holding the expected number,
+        offset measured from a stale pair, the three restart findings, first form of the
+        far-head rule, a table write repeats a packet); Merge protocol models, Checks seen
+@@ -347,8 +376,8 @@ The model takes these readings where the interface leaves room:
  Results
  -------
  
--Every run passes on the RTL with seeds 1 to 4, and sign-off runs seed 1. Runs that fail
-+Every run passes with seeds 1 to 4 on the RTL with the service state change, as ``make
-+patched`` builds it, and sign-off runs seed 1. On the released RTL, whose byte 23 is
-+always 0, every run fails on byte 23 of its flow reads and on nothing else. Runs that fail
- on the current RTL are listed in ``signoff/pending`` with their evidence; none is listed
- today.
+-Sign-off runs seed 1. Two runs fail on the current RTL, with seeds 1 to 4, and the other
+-ten pass:
++Sign-off runs seed 1. On the RTL with the service state change, as ``make patched``
++builds it, two runs fail with seeds 1 to 4, and the other ten pass:
  
+ * ``errors``, in its three last phases. ``bad_a`` and ``bad_b`` count bad copies that
+   were never stored. A region of size 0 gives flow 0 ``bad_a`` 6 and ``bad_b`` 3 beside
+@@ -360,17 +389,20 @@ ten pass:
+   (``played`` 3, ``duplicates`` 0). This happens at one or two of the eight write
+   positions in every round.
+ 
+-Every run passes with seeds 1 to 4 on a copy of the RTL that counts bad copies only as
+-they are stored, compares the lengths in 17 bits and lets a decision set the
+-synchronized bit in the cycle of an entry write. With any one of these three changes
+-left out, ``errors`` and ``merge_findings`` fail in the phases of that fault alone. Runs
+-that fail on the current RTL belong in ``signoff/pending`` with their evidence, and these
+-two are not listed there yet.
+-
 -Sign-off's mutant check (``signoff run signoff/waitara_sps.toml --only mutants``)
 -catches 26 of the 30 mutants drawn over all modules, the bar being 26, and 14 of the 20
 -drawn in control logic, the bar being 14. The four survivors of the first draw are known
 -gaps:
++Every run passes with seeds 1 to 4 once that RTL also counts bad copies only as they
++are stored, compares the lengths in 17 bits and lets a decision set the synchronized bit
++in the cycle of an entry write. On the released RTL, whose byte 23 is always 0, every run
++fails on byte 23 of its flow reads, and the two runs above fail on their faults as well.
++Runs that fail on the current RTL belong in ``signoff/pending`` with their evidence, and
++these two are not listed there yet.
++
 +Sign-off's mutant check on the patched copy (``signoff run
 +signoff/waitara_sps_metal_eco.toml --only mutants``) catches 26 of the 30 mutants drawn
 +over all modules, the bar being 26, and 16 of the 20 drawn in control logic, the bar
@@ -202,10 +230,10 @@ index f24494a..e629b90 100644
  * Flow table entry 0 clocked on the falling edge loads a write half a cycle early. Only
    a lookup in the write's own core cycle would see it, and nothing at the ports fixes
 diff --git a/tb/waitara_sps_runs.svh b/tb/waitara_sps_runs.svh
-index ab252cf..154cb95 100644
+index 92e189e..8086771 100644
 --- a/tb/waitara_sps_runs.svh
 +++ b/tb/waitara_sps_runs.svh
-@@ -558,6 +558,7 @@
+@@ -672,6 +672,7 @@
      real t0, t;
      intent_check = 0;
      power_on(32);
@@ -213,7 +241,7 @@ index ab252cf..154cb95 100644
      for (int f = 0; f < FLOWS; f++) skew_ns[f] = SKEW_40US;
      configure_all(3600);
      align_ready[0] = 1;
-@@ -618,6 +619,153 @@
+@@ -732,6 +733,153 @@
      read_all(rd, gr);
    endtask
  
@@ -367,11 +395,20 @@ index ab252cf..154cb95 100644
    // One packet of flow f from base time t, path B skew_ns[f] after path A (before it when
    // negative); extra_a and extra_b hold one copy back further
    function automatic void send_packet(int f, real t, impair_t fa = IMP_NONE, impair_t fb = IMP_NONE,
+@@ -956,6 +1104,8 @@
+         string where = $sformatf("write %0d cycles after A's 1000", written[f] - arrival[f]);
+         command(8'h02, f, null, 3, 0.0, 0, got);
+         expect_counts(got, f, '{C_PLAYED, C_DUP}, '{1, 2}, where);
++        if (got.size() > 23 && got[23] != 8'h01)
++          fail($sformatf("%s: flow %0d service state %02h, expected 01", where, f, got[23]));
+         info($sformatf("flow %0d: %s, reply at %0d, packet at %0d, played %0d", f, where,
+                        replied - arrival[f], start - arrival[f], ctr(got, C_PLAYED)));
+         if (start >= 0 && replied >= 0) begin
 diff --git a/tb/waitara_sps_tb.sv b/tb/waitara_sps_tb.sv
-index cf45af7..c555829 100644
+index d5d8c57..fb17687 100644
 --- a/tb/waitara_sps_tb.sv
 +++ b/tb/waitara_sps_tb.sv
-@@ -449,6 +449,27 @@ module waitara_sps_tb;
+@@ -456,6 +456,27 @@ module waitara_sps_tb;
      reply_got[int'(n)] = d;
    endfunction
  
@@ -399,7 +436,7 @@ index cf45af7..c555829 100644
    function automatic void compare_reply(reply_t r, bytes_t d, int f);
      string ctr_names [7];
      if (r.global_read) ctr_names = '{"unmatched_a", "unmatched_b", "errored_a", "errored_b",
-@@ -459,11 +480,12 @@ module waitara_sps_tb;
+@@ -466,11 +487,12 @@ module waitara_sps_tb;
        return;
      end
      if (f != r.out_flow) fail($sformatf("reply to command %0d on out_flow %0d, expected %0d", r.number, f, r.out_flow));
@@ -413,7 +450,7 @@ index cf45af7..c555829 100644
      for (int i = 0; i < 7; i++) begin
        int unsigned v = get32(d, 24 + 4*i);
        if (!r.counters) begin
-@@ -961,6 +983,8 @@ module waitara_sps_tb;
+@@ -975,6 +997,8 @@ module waitara_sps_tb;
    bit started = 0;
  
    task automatic finish_run();
