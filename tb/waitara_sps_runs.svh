@@ -472,6 +472,120 @@
     at_time(t + 2000.0 * period_core);
     drain();
     read_all(rd, gr);
+    bad_not_stored();
+    length_wrap();
+    bad_after_disable();
+  endtask
+
+  // A core reset with no command in flight, then a wait until both ports take frames
+  task automatic core_reset_idle();
+    settle_mgmt();
+    apply_reset(1, 0, 0, 32);
+    core_edges(20);
+  endtask
+
+  function automatic void expect_counts(const ref bytes_t got, input int f, input int index [],
+                                        input int unsigned value [], input string where);
+    string names [7] = '{"played", "lost", "duplicates", "bad_a", "bad_b", "overflow_a", "overflow_b"};
+    foreach (index[i])
+      if (ctr(got, index[i]) != value[i])
+        fail($sformatf("%s: flow %0d %s is %0d, expected %0d", where, f, names[index[i]],
+                       ctr(got, index[i]), value[i]));
+  endfunction
+
+  // Bad copies that find their region full count as overflows only. Flow 0 has a region
+  // of size 0 and gets six packets, every A copy with a bad IPv4 checksum and every other
+  // B copy with a bad UDP checksum. Flow 1 has two entries, filled by two good packets
+  // held for 3,000 cycles, so the four bad ones after them find the region full.
+  task automatic bad_not_stored();
+    bytes_t got;
+    int unsigned id;
+    real t;
+    core_reset_idle();
+    skew_ns[0] = 0.0;
+    skew_ns[1] = 0.0;
+    cfg[0] = make_entry(0, 200, 0, 0, 0);
+    cfg[1] = make_entry(1, 3000, 0, REGION, 2);
+    write_flow(0, cfg[0]);
+    write_flow(1, cfg[1]);
+
+    t = $realtime + 200.0;
+    for (int i = 0; i < 6; i++) begin
+      real ti = t + 1000.0 * real'(i);
+      id = emit(0, next_seq[0], 60, ti, ti, IMP_BAD_IP, i % 2 ? IMP_BAD_UDP : IMP_NONE);
+      meant(id, CL_OVERFLOW);
+      next_seq[0]++;
+      id = emit(1, next_seq[1], 60, ti + 500.0, ti + 500.0, i < 2 ? IMP_NONE : IMP_BAD_IP,
+                i < 2 ? IMP_NONE : IMP_BAD_UDP);
+      if (i >= 2) meant(id, CL_OVERFLOW);
+      next_seq[1]++;
+    end
+    drain();
+
+    command(8'h02, 0, null, 3, 0.0, 0, got);
+    expect_counts(got, 0, '{C_BAD_A, C_BAD_B, C_OVF_A, C_OVF_B}, '{0, 0, 6, 6}, "region of size 0");
+    command(8'h02, 1, null, 3, 0.0, 0, got);
+    expect_counts(got, 1, '{C_PLAYED, C_BAD_A, C_BAD_B, C_OVF_A, C_OVF_B}, '{2, 0, 0, 4, 4},
+                  "region of two entries");
+  endtask
+
+  // IPv4 total length 14 against a UDP length of 65,530, then 19 against 65,535, each
+  // with a right IPv4 checksum and a zero UDP checksum. 20 plus the UDP length equals the
+  // total length only modulo 2^16, so every copy is bad. A good packet comes before and
+  // after them.
+  task automatic length_wrap();
+    bytes_t got;
+    real t;
+    core_reset_idle();
+    skew_ns[0] = 100.0 * period_core;
+    cfg[0] = make_entry(0, 1000, 100, 0, REGION);
+    write_flow(0, cfg[0]);
+
+    t = $realtime + 200.0;
+    send_packet(0, t);
+    send_packet(0, t + 1000.0, IMP_LEN_WRAP, IMP_LEN_WRAP, 14, 14);
+    send_packet(0, t + 2000.0, IMP_LEN_WRAP, IMP_LEN_WRAP, 19, 19);
+    send_packet(0, t + 3000.0);
+    drain();
+    command(8'h02, 0, null, 3, 0.0, 0, got);
+    expect_counts(got, 0, '{C_PLAYED, C_BAD_A, C_BAD_B}, '{2, 2, 2}, "lengths wrapping at 2^16");
+  endtask
+
+  // A 1,518-byte frame of flow 0 with a bad IPv4 checksum on path A, looked up while the
+  // flow is enabled. A write on path B that disables the flow, keeping its region,
+  // completes about 60 cycles before the frame's last word, so the frame is discarded
+  // without a count.
+  task automatic bad_after_disable();
+    localparam int BEFORE_END = 60;
+    bytes_t got, was;
+    flow_entry e;
+    tx_frame big;
+    int unsigned id;
+    longint write_end;
+    core_reset_idle();
+    skew_ns[0] = 100.0 * period_core;
+    cfg[0] = make_entry(0, 1000, 100, 0, REGION);
+    write_flow(0, cfg[0]);
+    command(8'h02, 0, null, 3, 0.0, 0, was);
+    id = emit(0, next_seq[0], 1518, $realtime + 200.0, 0.0, IMP_BAD_IP, IMP_SKIP);
+    next_seq[0]++;
+    meant(id, CL_DISCARDED);
+    foreach (txq[0][i]) if (txq[0][i].pkt_id == id) big = txq[0][i];
+
+    // the write's 8 words end BEFORE_END cycles before the last of the frame's 190
+    after_sop(0, 190 - int'(real'(BEFORE_END) * period_core / RX_PERIOD_NS) - 8);
+    e = cfg[0].copy();
+    e.enable = 0;
+    write_flow(0, e, 0, 0, 2);
+    write_end = model.last_mgmt;
+    drain();
+    info($sformatf("flow 0 disabled %0d cycles before the last word of a frame that began %0d cycles before it",
+                   big.eop_cycle - write_end, write_end - big.sop_cycle));
+    command(8'h02, 0, null, 3, 0.0, 0, got);
+    expect_counts(got, 0, '{C_BAD_A, C_OVF_A}, '{ctr(was, C_BAD_A), ctr(was, C_OVF_A)},
+                  "frame ending after its flow's disable");
+    cmd(8'h03, 0, null, 0);
+    core_edges(2 * PARSE_SLACK);
   endtask
 
   // Receive resets: each alone mid-frame, both together, at the minimum length from a
@@ -772,4 +886,89 @@
     expect_no_overflow(rd);
     if (repeated != 0 || reordered != 0)
       fail($sformatf("%0d packets left twice and %0d after a later packet of their flow", repeated, reordered));
+    write_in_decision();
+  endtask
+
+  // Arrival of the copy of packet seq of flow f that the model holds on path p, or -1
+  function automatic longint arrival_of(int f, int p, bit [15:0] seq);
+    foreach (model.fifo[2*f+p][i])
+      if (model.fifo[2*f+p][i].seq == seq) return model.fifo[2*f+p][i].arrival;
+    return -1;
+  endfunction
+
+  // An entry write in the cycle of a flow's first decision must keep the synchronized
+  // bit. Every flow, delay 300 and offset 0, gets A's 1000 alone at t0, B's 999 at
+  // t0 + 100 and B's 1000 at t0 + 200, so A's 1000 plays at t0 + 300 and B's copies are
+  // dropped behind it. A write of the same fields completes on path B about 300 cycles
+  // after t0.
+  //
+  // The write and the decision cross from different receive clocks, so the write's start
+  // steps by one receive period from flow to flow (8 steps, 4.5 core cycles), and each
+  // round repeats the sweep a third of a core cycle later. 154 core cycles are 275
+  // receive periods to within 0.2 ns, so the phases hold across a round. A wide sweep on
+  // the RTL put the decision at write starts 3,432 to 3,447 ns after A's 1000.
+  task automatic write_in_decision();
+    localparam int DELAY = 300;
+    localparam int ROUNDS = 3;
+    localparam int STAGGER = 154;
+    localparam real CENTRE_NS = 3440.0;
+    bytes_t got;
+    int unsigned id [FLOWS];
+    int unsigned number [FLOWS];
+    longint arrival [FLOWS];
+    longint written [FLOWS];
+    int replies_first, packets_first;
+    int repeated_before = repeated;
+    real t;
+    for (int round = 0; round < ROUNDS; round++) begin
+      core_reset_idle();
+      for (int f = 0; f < FLOWS; f++) begin
+        skew_ns[f] = 0.0;
+        cfg[f] = make_entry(f, DELAY, 0, 32 * f, 32);
+        write_flow(f, cfg[f]);
+      end
+
+      t = $realtime + 200.0 + real'(round) * period_core / 3.0;
+      for (int f = 0; f < FLOWS; f++) begin
+        real tf = t + real'(STAGGER * f) * period_core;
+        id[f] = emit(f, 16'd1000, 60, tf, tf + 200.0 * period_core);
+        void'(emit(f, 16'd999, 60, 0.0, tf + 100.0 * period_core, IMP_SKIP));
+      end
+      for (int f = 0; f < FLOWS; f++) begin
+        real tf = t + real'(STAGGER * f) * period_core;
+        arrival[f] = -1;
+        while (arrival[f] < 0) begin
+          @(posedge clk_core);
+          arrival[f] = arrival_of(f, 0, 16'd1000);
+        end
+        at_time(tf + CENTRE_NS + RX_PERIOD_NS * (real'(f) - 3.5));
+        number[f] = proc_number;
+        write_flow(f, cfg[f], 0, 0, 2);
+        written[f] = model.last_mgmt;
+      end
+      drain(5000);
+
+      replies_first = 0;
+      packets_first = 0;
+      for (int f = 0; f < FLOWS; f++) begin
+        longint start = media_start.exists(id[f]) ? media_start[id[f]] : -1;
+        longint replied = reply_start.exists(int'(number[f])) ? reply_start[int'(number[f])] : -1;
+        string where = $sformatf("write %0d cycles after A's 1000", written[f] - arrival[f]);
+        command(8'h02, f, null, 3, 0.0, 0, got);
+        expect_counts(got, f, '{C_PLAYED, C_DUP}, '{1, 2}, where);
+        info($sformatf("flow %0d: %s, reply at %0d, packet at %0d, played %0d", f, where,
+                       replied - arrival[f], start - arrival[f], ctr(got, C_PLAYED)));
+        if (start >= 0 && replied >= 0) begin
+          if (replied < start) replies_first++;
+          else packets_first++;
+        end
+      end
+      // the order of reply and packet flips beside the decision
+      if (replies_first == 0 || packets_first == 0)
+        fail($sformatf("bench: round %0d of entry writes does not span the decision: %0d replies before their packet, %0d after",
+                       round, replies_first, packets_first));
+    end
+    if (repeated != repeated_before)
+      fail($sformatf("%0d packets left twice after entry writes", repeated - repeated_before));
+    core_edges(2 * PARSE_SLACK);
   endtask

@@ -205,6 +205,7 @@ module waitara_sps_tb;
   longint   avail = 0;
   longint   ready_low_cycles = 0;
   longint   last_beat_cycle = 0;
+  longint   pkt_start_cycle = 0;
 
   // figures and statistics
   bit       measure = 0;
@@ -227,6 +228,8 @@ module waitara_sps_tb;
   bit       overflow_ok = 0;
   int       reply_seen [int];
   bytes_t   reply_got [int];
+  longint   media_start [int unsigned];
+  longint   reply_start [int];
 
   function automatic int beats_of(int n);
     return (n + 15) / 16;
@@ -280,7 +283,8 @@ module waitara_sps_tb;
           k = i;
       ev = port_events[k];
       port_events.delete(k);
-      cls = model.frame_in(ev.path, ev.data, ev.fcs_err, ev.cut, ev.eop_cycle, ev.pkt_id, fl, sq);
+      cls = model.frame_in(ev.path, ev.data, ev.fcs_err, ev.cut, ev.sop_cycle, ev.eop_cycle, ev.pkt_id,
+                           fl, sq);
       if (intent_check && !ev.cut && ev.eop_cycle > model.core_reset_t && cls != ev.intent &&
           !(overflow_ok && cls == CL_OVERFLOW && ev.intent inside {CL_GOOD, CL_BAD}))
         fail($sformatf("bench: frame id %0d on path %s meant as %s was taken as %s by the model",
@@ -367,6 +371,7 @@ module waitara_sps_tb;
     media_seen++;
     if (d.size() >= 54) begin
       id = get32(d, 50);
+      if (!media_start.exists(id)) media_start[id] = pkt_start_cycle;
       if (out_count.exists(id)) begin
         out_count[id]++;
         repeated++;
@@ -429,6 +434,7 @@ module waitara_sps_tb;
     compare_t c = new;
     bit [15:0] n = d.size() >= 20 ? get16(d, 18) : 0;
     replies_seen++;
+    reply_start[int'(n)] = pkt_start_cycle;
     c.got = d;
     c.flow = f;
     if (model.loose) begin
@@ -444,6 +450,7 @@ module waitara_sps_tb;
       end
       c.r = exp_reply.pop_front().r;
     end
+    model.reply_left(n, core_cycle);
     reply_cmp.push_back(c);
     reply_seen[int'(n)] = 1;
     reply_got[int'(n)] = d;
@@ -499,6 +506,7 @@ module waitara_sps_tb;
       pkt.delete();
       pkt_mgmt = out_mgmt;
       pkt_flow = out_flow;
+      pkt_start_cycle = core_cycle;
       first_beat();
     end else begin
       if (out_sop === 1'b1) fail("out_sop inside a packet: beats of two packets are mixed");
@@ -800,6 +808,12 @@ module waitara_sps_tb;
       tx_insert(p, fr);
     end
     return id;
+  endfunction
+
+  // The class the bench means for the queued copies of packet id
+  function automatic void meant(int unsigned id, frame_class_t cls);
+    for (int p = 0; p < 2; p++)
+      foreach (txq[p][i]) if (txq[p][i].pkt_id == id) txq[p][i].intent = cls;
   endfunction
 
   // One packet of flow f in the slot starting at t, with the faults of the current run
