@@ -107,7 +107,7 @@ index 72715ed..3f06ff4 100644
          r.sum_check = 1;
          r.sum_lo = r.lo[G_MDROP_A] + r.lo[G_MDROP_B] + r.lo[G_DUPCMD] + sum_extra;
 diff --git a/tb/README.rst b/tb/README.rst
-index 36a8ac9..a980c05 100644
+index 55d6a35..8c274b2 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -85,6 +85,13 @@ The output monitor checks, from the first core reset on:
@@ -186,41 +186,38 @@ index 36a8ac9..a980c05 100644
       - Merge protocol models, Findings (two bad heads holding the expected number,
         offset measured from a stale pair, the three restart findings, first form of the
         far-head rule, a table write repeats a packet); Merge protocol models, Checks seen
-@@ -347,8 +376,8 @@ The model takes these readings where the interface leaves room:
+@@ -347,10 +376,12 @@ The model takes these readings where the interface leaves room:
  Results
  -------
  
--Sign-off runs seed 1. Two runs fail on the current RTL, with seeds 1 to 4, and the other
--ten pass:
+-Sign-off runs seed 1, and every run passes on the RTL with seeds 1 to 4. The last phases
+-of ``errors`` and ``merge_findings`` were written for three faults of earlier RTL, and
+-``make review-cases`` puts each one back into a copy of the RTL
+-(``tests/cases/review/fault_*.patch``), on which its run must fail:
 +Sign-off runs seed 1. On the RTL with the service state change, as ``make patched``
-+builds it, two runs fail with seeds 1 to 4, and the other ten pass:
++builds it, every run passes with seeds 1 to 4. On the released RTL, whose byte 23 is
++always 0, every run fails on byte 23 of its flow reads. The last phases of ``errors`` and
++``merge_findings`` were written for three faults of earlier RTL, and ``make review-cases``
++puts each one back into a copy of the RTL (``tests/cases/review/fault_*.patch``), on which
++its run fails in the unpatched bench:
  
- * ``errors``, in its three last phases. ``bad_a`` and ``bad_b`` count bad copies that
-   were never stored. A region of size 0 gives flow 0 ``bad_a`` 6 and ``bad_b`` 3 beside
-@@ -360,17 +389,20 @@ ten pass:
-   (``played`` 3, ``duplicates`` 0). This happens at one or two of the eight write
-   positions in every round.
- 
--Every run passes with seeds 1 to 4 on a copy of the RTL that counts bad copies only as
--they are stored, compares the lengths in 17 bits and lets a decision set the
--synchronized bit in the cycle of an entry write. With any one of these three changes
--left out, ``errors`` and ``merge_findings`` fail in the phases of that fault alone. Runs
--that fail on the current RTL belong in ``signoff/pending`` with their evidence, and these
--two are not listed there yet.
+ * Bad copies counted at the verdict, stored or not. A region of size 0 then gives flow 0
+   ``bad_a`` 6 and ``bad_b`` 3 beside overflows of 6 and 6, the full region gives flow 1
+@@ -360,12 +391,16 @@ of ``errors`` and ``merge_findings`` were written for three faults of earlier RT
+   are played (``errors``).
+ * A decision in the cycle of an entry write that leaves the synchronized bit as it was,
+   so B's 999 and 1000 play after A's 1000 (``played`` 3, ``duplicates`` 0) at one or two
+-  of the eight write positions in every round (``merge_findings``).
 -
 -Sign-off's mutant check (``signoff run signoff/waitara_sps.toml --only mutants``)
 -catches 26 of the 30 mutants drawn over all modules, the bar being 26, and 14 of the 20
 -drawn in control logic, the bar being 14. The four survivors of the first draw are known
 -gaps:
-+Every run passes with seeds 1 to 4 once that RTL also counts bad copies only as they
-+are stored, compares the lengths in 17 bits and lets a decision set the synchronized bit
-+in the cycle of an entry write. On the released RTL, whose byte 23 is always 0, every run
-+fails on byte 23 of its flow reads, and the two runs above fail on their faults as well.
-+Runs that fail on the current RTL belong in ``signoff/pending`` with their evidence, and
-+these two are not listed there yet.
++  of the eight write positions in every round (``merge_findings``). The patched bench
++  also finds byte 23 of those flows' reads at 03 where it must be 01.
 +
 +Sign-off's mutant check on the patched copy (``signoff run
-+signoff/waitara_sps_metal_eco.toml --only mutants``) catches 26 of the 30 mutants drawn
++signoff/waitara_sps_metal_eco.toml --only mutants``) caught 26 of the 30 mutants drawn
 +over all modules, the bar being 26, and 16 of the 20 drawn in control logic, the bar
 +being 14. The one mutant drawn in the service state logic is caught. So is one that
 +keeps a far head on path A from ending synchronization, by the restart on path A alone.
