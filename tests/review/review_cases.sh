@@ -3,7 +3,8 @@
 # of the RTL, and the bench run that covers the case must fail on it. The fixed-latency assertions get
 # the same treatment: a first beat one cycle late and a decision over two cycles must each fail their
 # assertion, and the first-beat check with a bound of 7 cycles must fail too, since 8 are reached.
-# Run from the repository root.
+# Three more patches each put back one fault of earlier RTL, which the last phases of errors and
+# merge_findings were written for. Run from the repository root.
 set -euo pipefail
 
 patches=tests/cases/review
@@ -27,8 +28,11 @@ cases=(
   "latency/first-beat latency_first_beat_late.patch lone_copy ASSERT:first_beat_in_time"
   "latency/decision latency_decision_late.patch workload ASSERT:decision_in_one_cycle"
   "latency/bound-7 latency_bound_7.patch lone_copy ASSERT:first_beat_in_time"
+  "fault/write-decision fault_write_decision.patch merge_findings FAIL"
+  "fault/bad-unstored fault_bad_unstored.patch errors FAIL"
+  "fault/length-wrap fault_length_wrap.patch errors FAIL"
 )
-control_runs=(lone_copy resets_core errors backpressure mgmt_skew workload)
+control_runs=(lone_copy resets_core errors backpressure mgmt_skew workload merge_findings)
 
 [ -f design.json ] || { echo "run from the repository root"; exit 2; }
 [ -n "${PDK_ROOT:-}" ] || { echo "PDK_ROOT is not set"; exit 2; }
