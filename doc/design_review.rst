@@ -173,7 +173,7 @@ Release 1.2
 The spare cells and the metal-only change of release 1.2 were read the same way, by one
 reader who had no part in them and was given the requirements and the plan with its
 release 1.2 part. The reader's three findings are DR-20 to DR-22. DR-23 came from a
-probe of the patched RTL against the merge decisions, and is kept as it is.
+probe of the patched RTL against the merge decisions.
 
 .. list-table::
    :header-rows: 1
@@ -218,14 +218,19 @@ probe of the patched RTL against the merge decisions, and is kept as it is.
      - the metal ECO level's ``electrical`` and ``slack`` checks at every corner, and
        its change list with each new net's length and layers
    * - DR-23
-     - A decision of a flow in the cycle of a write of that flow's entry is counted,
-       but the released merge selector does not let it change the synchronized bit.
-       A first play there would leave bit 0 at 0 beside ``played`` = 1 until the next
-       decision of the flow.
-     - low
-     - No change: it is the released behaviour of the synchronized bit, which byte 23
-       reports as it is. The next decision of the flow synchronizes it under merge
-       rule 1. The probe met 5 such decisions in 288 bench runs, none of which would
-       have changed the bit; the probe is not kept in the project.
-     - not covered by a bench case; listed here
+     - Flow 0 (delay 300, offset 0) gets A's 1000 alone at t0, B's 999 at t0 + 100 and
+       B's 1000 at t0 + 200, and a write of its entry with the same fields executes in the
+       cycle of the decision that plays A's 1000. That decision moves the expected number
+       but leaves the flow unsynchronized, so rule 1 takes B's 999 and then B's 1000 as
+       new: 999 plays after 1000, then 1000 plays again, and a read between the plays shows
+       ``played`` 1 with byte 23 at 0. A decision that should clear the bit leaves it set
+       in the same way.
+     - high
+     - A decision in the cycle of an entry write sets or clears the synchronized bit as
+       any other decision does, and the write still returns the offset to
+       ``nominal_offset``, dropping a measurement of that decision (interface, Requests
+       that meet).
+     - bench ``merge_findings``: an entry write swept across each flow's first decision,
+       in three rounds; with the patched bench also byte 23 at 01
+       (``make review-cases``: fails with the fault put back)
 
