@@ -148,6 +148,13 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_max_skew 0.2
+# a buffer for each clock net's loads in an SRAM channel, this far outside the channel's mouth
+set clock_gate_cell sg13g2_slgcp_1
+set channel_feed_buffer sg13g2_buf_8
+set channel_feed_offset 10.0
+# a buffer in front of each SRAM clock pin, after the tree
+set sram_clock_buffer sg13g2_buf_4
+set sram_clock_pin A_CLK
 set hold_margin 0.1
 
 # global route
