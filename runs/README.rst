@@ -290,3 +290,33 @@ later runs are held within 2% of them.
      - main rules 0 markers on all three; extra rules not run (a release)
      - cell area 2.069; ECO 2.268; metal 2.268 (standard cells only)
      - release_1_2.rst
+   * - bench cases of three RTL faults and the fixed-latency assertions, on the old, the fixed and deliberately broken copies of the RTL; ``make review-cases``
+     - b22eba0, f8946bb, a4304ba
+     - bench: new phases of ``errors`` and ``merge_findings`` fail on the old RTL and pass on the fixed one (seeds 1 to 4); assertions fail on a first beat a cycle late, a decision over two cycles, and at a bound of 7 cycles; review cases 0 not as expected
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_faults.rst
+   * - first layout of the fixed RTL (flow of release 1.2)
+     - f8946bb
+     - final; own clock check failed (``clk_core`` skew 0.711 ns at slow against 0.457, two B SRAMs 0.27 ns off); the metal ECO's mapping stopped (no free spare buffer in reach)
+     - +0.660 (sign-off ``slack``)
+     - 0.00
+     - +0.108
+     -
+     -
+     -
+     - clock_channel_feeds.rst, metal_mapping_repeaters.rst
+   * - clock tree trials from the same placement: channel feeds, then channel feeds with SRAM clock buffers
+     - 393b828
+     - final, own clock check: skew 0.363 ns with four SRAMs 0.20 to 0.22 ns off, then 0.292 ns with every SRAM within 0.072 ns (pass)
+     - +0.695; +0.587 (flow's routed figure)
+     -
+     - +0.109; +0.107
+     -
+     -
+     -
+     - clock_channel_feeds.rst
