@@ -132,7 +132,8 @@
   endtask
 
   // Sequence numbers: random starts after reset and after a table write, a sender
-  // restart with a backward jump, both paths down across more than 2^15 numbers, gaps
+  // restart with a backward jump, both paths down across more than 2^15 numbers, gaps,
+  // and path A trailing path B's plays
   task automatic run_seqnum();
     bytes_t rd [FLOWS], gr;
     real t;
@@ -172,7 +173,47 @@
     t = stream(t + 20000.0, 300, ALL, 60, 60, 0.6);
     at_time(t);
     drain();
+    path_a_behind();
     read_all(rd, gr);
+  endtask
+
+  // Path A trails on flow 5. First path B leads by the delay of 200 cycles plus half the
+  // packet spacing, with the nominal offset set to match, so each packet plays from B
+  // alone and its copy on A comes midway between two plays of B, one number behind the
+  // expected one and already due. Rule 2 must drop that copy as a duplicate and keep the
+  // flow synchronized. Then B falls silent and the sender restarts 5,000 numbers back on
+  // A alone. Nothing on B can drop that far head, so it must end the synchronization
+  // (rule 1) and the flow must carry on from it.
+  task automatic path_a_behind();
+    localparam int FLOW = 5;
+    localparam int DELAY = 200;
+    localparam int PAIRS = 16;
+    localparam int ALONE = 4;
+    localparam int RESTARTED = 8;
+    localparam real STEP_NS = 2000.0;
+    bytes_t was, got;
+    int repeated_before = repeated;
+    real t;
+    skew_ns[FLOW] = -(real'(DELAY) * period_core + STEP_NS / 2.0);
+    cfg[FLOW] = make_entry(FLOW, DELAY, int'(skew_ns[FLOW] / period_core), REGION * FLOW, REGION);
+    write_flow(FLOW, cfg[FLOW]);
+    command(8'h02, FLOW, null, 3, 0.0, 0, was);
+
+    t = send_run(FLOW, $realtime + 200.0, PAIRS, STEP_NS);
+    for (int i = 0; i < ALONE + RESTARTED; i++) begin
+      if (i == ALONE) next_seq[FLOW] -= 16'd5000;
+      send_packet(FLOW, t + real'(i) * STEP_NS, IMP_NONE, IMP_SKIP);
+    end
+    drain();
+
+    command(8'h02, FLOW, null, 3, 0.0, 0, got);
+    expect_counts(got, FLOW, '{C_PLAYED, C_LOST, C_DUP},
+                  '{ctr(was, C_PLAYED) + PAIRS + ALONE + RESTARTED, ctr(was, C_LOST),
+                    ctr(was, C_DUP) + PAIRS},
+                  "path A behind path B, then alone across a restart");
+    if (repeated != repeated_before)
+      fail($sformatf("%0d packets left twice while path A trailed path B",
+                     repeated - repeated_before));
   endtask
 
   // Every flow with 1,510-byte frames at line rate, B 40 us behind A: nothing dropped for space
