@@ -421,9 +421,9 @@
   // the other flows run. Also bad requests, a full region, a region of size 0 and two
   // entries with one key. Flows 0 to 4 carry media, flow 3 moves into the region of
   // flow 7, flow 5 has a region of size 0, flow 6 holds flow 2's key and flow 7 gets
-  // four entries at the place flow 3 left.
+  // four entries at the place flow 3 left. Last, flow 2 shrinks to three entries.
   task automatic run_region();
-    bytes_t rd [FLOWS], gr, got;
+    bytes_t rd [FLOWS], gr, got, was;
     real t0, t;
     flow_entry e;
     int moved = REGION * (FLOWS - 1);
@@ -472,17 +472,35 @@
     at_time(t);
     drain();
 
-    // a region of four entries takes four frames of a burst of ten on each path
+    // flow 2 shrinks to three entries at its own base
+    e = cfg[2].copy();
+    e.enable = 0;
+    write_flow(2, e);
+    while (model.flow_holds(2) || !model.flow_idle_hi(2)) core_edges(16);
+    core_edges(400);
+    e.size = 3;
+    write_flow(2, e);
+    e.enable = 1;
+    write_flow(2, e);
+    command(8'h02, 2, null, 3, 0.0, 0, was);
+
+    // Regions of four entries (flow 7) and three (flow 2) against a burst of ten frames
+    // of each flow on each path, all within the delay. Three more of each come once the
+    // burst has played.
     cfg[7] = make_entry(7, 3000, 1750, REGION * 3, 4);
     write_flow(7, cfg[7]);
-    t = stream($realtime + 200.0, 10, 8'h80, 60, 60, 1.0);
-    t = stream(t + 60000.0, 3, 8'h80, 60, 60, 1.0);
+    t = stream($realtime + 200.0, 20, 8'h84, 60, 60, 1.0);
+    t = stream(t + 60000.0, 6, 8'h84, 60, 60, 1.0);
     at_time(t + skew_ns[7]);
     drain();
     read_all(rd, gr);
     if (ctr(rd[7], C_OVF_A) != 6 || ctr(rd[7], C_OVF_B) != 6)
       fail($sformatf("flow 7: overflow_a %0d and overflow_b %0d, expected 6 each",
                      ctr(rd[7], C_OVF_A), ctr(rd[7], C_OVF_B)));
+    got = rd[2];
+    expect_counts(got, 2, '{C_PLAYED, C_OVF_A, C_OVF_B},
+                  '{ctr(was, C_PLAYED) + 6, ctr(was, C_OVF_A) + 7, ctr(was, C_OVF_B) + 7},
+                  "region of three entries");
   endtask
 
   // Checksum and FCS errors on one copy and on both, bad copies with false sequence
