@@ -132,7 +132,8 @@
   endtask
 
   // Sequence numbers: random starts after reset and after a table write, a sender
-  // restart with a backward jump, both paths down across more than 2^15 numbers, gaps
+  // restart with a backward jump, both paths down across more than 2^15 numbers, gaps,
+  // and path A trailing path B's plays
   task automatic run_seqnum();
     bytes_t rd [FLOWS], gr;
     real t;
@@ -172,7 +173,47 @@
     t = stream(t + 20000.0, 300, ALL, 60, 60, 0.6);
     at_time(t);
     drain();
+    path_a_behind();
     read_all(rd, gr);
+  endtask
+
+  // Path A trails on flow 5. First path B leads by the delay of 200 cycles plus half the
+  // packet spacing, with the nominal offset set to match, so each packet plays from B
+  // alone and its copy on A comes midway between two plays of B, one number behind the
+  // expected one and already due. Rule 2 must drop that copy as a duplicate and keep the
+  // flow synchronized. Then B falls silent and the sender restarts 5,000 numbers back on
+  // A alone. Nothing on B can drop that far head, so it must end the synchronization
+  // (rule 1) and the flow must carry on from it.
+  task automatic path_a_behind();
+    localparam int FLOW = 5;
+    localparam int DELAY = 200;
+    localparam int PAIRS = 16;
+    localparam int ALONE = 4;
+    localparam int RESTARTED = 8;
+    localparam real STEP_NS = 2000.0;
+    bytes_t was, got;
+    int repeated_before = repeated;
+    real t;
+    skew_ns[FLOW] = -(real'(DELAY) * period_core + STEP_NS / 2.0);
+    cfg[FLOW] = make_entry(FLOW, DELAY, int'(skew_ns[FLOW] / period_core), REGION * FLOW, REGION);
+    write_flow(FLOW, cfg[FLOW]);
+    command(8'h02, FLOW, null, 3, 0.0, 0, was);
+
+    t = send_run(FLOW, $realtime + 200.0, PAIRS, STEP_NS);
+    for (int i = 0; i < ALONE + RESTARTED; i++) begin
+      if (i == ALONE) next_seq[FLOW] -= 16'd5000;
+      send_packet(FLOW, t + real'(i) * STEP_NS, IMP_NONE, IMP_SKIP);
+    end
+    drain();
+
+    command(8'h02, FLOW, null, 3, 0.0, 0, got);
+    expect_counts(got, FLOW, '{C_PLAYED, C_LOST, C_DUP},
+                  '{ctr(was, C_PLAYED) + PAIRS + ALONE + RESTARTED, ctr(was, C_LOST),
+                    ctr(was, C_DUP) + PAIRS},
+                  "path A behind path B, then alone across a restart");
+    if (repeated != repeated_before)
+      fail($sformatf("%0d packets left twice while path A trailed path B",
+                     repeated - repeated_before));
   endtask
 
   // Every flow with 1,510-byte frames at line rate, B 40 us behind A: nothing dropped for space
@@ -380,9 +421,9 @@
   // the other flows run. Also bad requests, a full region, a region of size 0 and two
   // entries with one key. Flows 0 to 4 carry media, flow 3 moves into the region of
   // flow 7, flow 5 has a region of size 0, flow 6 holds flow 2's key and flow 7 gets
-  // four entries at the place flow 3 left.
+  // four entries at the place flow 3 left. Last, flow 2 shrinks to three entries.
   task automatic run_region();
-    bytes_t rd [FLOWS], gr, got;
+    bytes_t rd [FLOWS], gr, got, was;
     real t0, t;
     flow_entry e;
     int moved = REGION * (FLOWS - 1);
@@ -431,17 +472,35 @@
     at_time(t);
     drain();
 
-    // a region of four entries takes four frames of a burst of ten on each path
+    // flow 2 shrinks to three entries at its own base
+    e = cfg[2].copy();
+    e.enable = 0;
+    write_flow(2, e);
+    while (model.flow_holds(2) || !model.flow_idle_hi(2)) core_edges(16);
+    core_edges(400);
+    e.size = 3;
+    write_flow(2, e);
+    e.enable = 1;
+    write_flow(2, e);
+    command(8'h02, 2, null, 3, 0.0, 0, was);
+
+    // Regions of four entries (flow 7) and three (flow 2) against a burst of ten frames
+    // of each flow on each path, all within the delay. Three more of each come once the
+    // burst has played.
     cfg[7] = make_entry(7, 3000, 1750, REGION * 3, 4);
     write_flow(7, cfg[7]);
-    t = stream($realtime + 200.0, 10, 8'h80, 60, 60, 1.0);
-    t = stream(t + 60000.0, 3, 8'h80, 60, 60, 1.0);
+    t = stream($realtime + 200.0, 20, 8'h84, 60, 60, 1.0);
+    t = stream(t + 60000.0, 6, 8'h84, 60, 60, 1.0);
     at_time(t + skew_ns[7]);
     drain();
     read_all(rd, gr);
     if (ctr(rd[7], C_OVF_A) != 6 || ctr(rd[7], C_OVF_B) != 6)
       fail($sformatf("flow 7: overflow_a %0d and overflow_b %0d, expected 6 each",
                      ctr(rd[7], C_OVF_A), ctr(rd[7], C_OVF_B)));
+    got = rd[2];
+    expect_counts(got, 2, '{C_PLAYED, C_OVF_A, C_OVF_B},
+                  '{ctr(was, C_PLAYED) + 6, ctr(was, C_OVF_A) + 7, ctr(was, C_OVF_B) + 7},
+                  "region of three entries");
   endtask
 
   // Checksum and FCS errors on one copy and on both, bad copies with false sequence
