@@ -237,7 +237,9 @@ Sign-off state and DRC
 All three sets are signed off: ``signoff run signoff/waitara_sps.toml --release``,
 ``signoff run signoff/waitara_sps_eco.toml --release`` and ``signoff run
 signoff/waitara_sps_metal_eco.toml --release`` each end in SIGNOFF PASS on the layouts
-that ``make`` builds, at release 1.2 (runs/release_1_2.rst). The metal set's sign-off
+that ``make`` builds, at release 1.2 (runs/release_1_2.rst). At release 1.3 the closed
+block's release run has ended in SIGNOFF PASS, and the two ECOs' had not ended when this
+note was written (runs/release_1_3.rst). The metal set's sign-off
 configuration also holds the cells' masters and places, the pins, the clock trees and
 the top metals to the kit-update ECO's DEF.
 
@@ -254,7 +256,7 @@ GDS file of release 1.0 and again on each of release 1.1, with the patience rais
 eightfold, since two of their parts run flat on one thread for one and a half to three
 hours each on this die. Each run checked the whole deck, 862 rules with the NWell rules
 and the latch-up rule LU.c, and ended with no marker, on all four GDS files
-(runs/drc_extra.rst).
+(runs/drc_extra.rst). They have not run on the GDS files of releases 1.2 and 1.3.
 
 Views handed over
 -----------------

@@ -1,8 +1,8 @@
 Metal-only functional ECO
 =========================
 
-Release 1.2 makes one functional change on the kit update ECO's database with the metal
-layers alone: a read of flow counters (opcode 0x02) returns the flow's service state in
+The metal-only ECO makes one functional change on the kit update ECO's database with the
+metal layers alone: a read of flow counters (opcode 0x02) returns the flow's service state in
 reply byte 23 (the interface description, Reply frame, as patched). Bit 0 is the flow's
 synchronized bit and bit 1 the path of its last played packet. No cell is added, removed,
 resized or moved, fill included. The new logic is built from the spare cells that the
@@ -59,25 +59,29 @@ request's flow index). The two reply registers ``u_egress.reply_held[184]`` and
      - between the registered decision and the synchronized bits
    * - two 8:1 selections by the request's flow index
      - 14 mux2
-     - beside the synchronized bits
+     - each multiplexer by the bits it selects
    * - issue and counter-read decodes, the two ``service`` flops and their enables,
        the byte 23 mask
      - 2 mux2, 2 flops, 3 NOR2, 3 NAND2, 4 inverters
      - at the management unit's state registers and the reply registers
    * - repeaters and tap buffers
-     - 20 drive-4 buffers, 6 AND-OR
+     - 14 drive-4 buffers
      - along the new nets
 
 Each group takes the free spares nearest one place, so it fills the clusters there in
-turn, and a flop sits by its next-state mux. A tapped signal gets its new loads on its
+turn, and a flop sits by its next-state mux. The multiplexers of the two selections each
+take the spare nearest their own data inputs instead, so that a tree follows the bits it
+selects and does not spread over clusters far apart. A tapped signal gets its new loads on its
 own net or on a buffered copy, whichever is nearest with room under the fanout limit of
 8, preferring nets that run on Metal1 to Metal3 alone. Loads far from the tapped net's
 driver, or more than its fanout leaves room for, hang behind one spare buffer beside it.
 Every new net is then kept under 700 um of rectilinear spanning tree, which leaves room
 below the flow's 800 um wire length for the route's detours: a net that is longer drives
 its far loads through the spare buffer that keeps its tree within the limit and lies
-nearest them, and that buffer's net is repeated in turn. Where no drive-4 buffer is in
-reach, an AND-OR whose AND inputs stay tied low passes B1 through. Used spare flops keep
+nearest them, and that buffer's net is repeated in turn. Where the far groups lie on both
+sides of the driver, so that their buffers do not fit in one tree with it, a single
+buffer toward all the loads takes the net. Where no drive-4 buffer is in reach, an AND-OR
+whose AND inputs stay tied low passes B1 through. Used spare flops keep
 their clock, scan enable and chain, take the core reset from the nearest leaf of its tree
 that has room, and are renamed to the register names of the patched netlist, so that
 equivalence pairs them by name. The stage writes ``metal_mapping.tsv`` (each gate's spare
@@ -90,8 +94,8 @@ The changed nets are routed again by the same global and detailed routers as the
 with only those nets touched. The new nets are held to Metal2 and Metal3, and so are the
 existing nets that the change taps, since every net whose pins change is routed anew.
 Every other net that lies on Metal2 and Metal3 keeps to them where the router moves it to
-make room. In the flow run of commit df7e3dc, which the release rebuilt, that routed with
-no violation, and:
+make room. On the layout of release 1.3 (runs/release_1_3.rst) that routed with no
+violation, and:
 
 .. list-table::
    :header-rows: 1
@@ -100,27 +104,29 @@ no violation, and:
    * - What
      - Result
    * - Cells
-     - all 539,815 with their master, place and orientation (``metal_finish`` and
+     - all 540,823 with their master, place and orientation (``metal_finish`` and
        ``scripts/metal_changes.py`` both check it)
    * - New nets
-     - 78, on Metal1 to Metal3 only, the longest 723 um
-   * - Existing nets routed again
-     - 98: 80 whose pins changed (the tapped nets, the ties that lost loads and the ten
-       renamed flop outputs) and 18 neighbours that the router moved
+     - 66, on Metal1 to Metal3, the longest 679 um
+   * - Nets rewired
+     - 153 in ``scripts/metal_changes.py``'s list: the new nets, the tapped nets, the ties
+       that lost loads and the ten renamed flop outputs, and the neighbours that the router
+       moved
    * - Masks changed
      - Metal1, Via1, Metal2, Via2 and Metal3 as planned, and Via3, Metal4, Via4 and
-       Metal5, where 89 Metal4, 50 Via3, 21 Metal5 and 10 Via4 shapes are gone and 2
+       Metal5, where 69 Metal4, 30 Via3, 30 Metal5 and 15 Via4 shapes are gone and 2
        Metal4 and 1 Via3 shapes are new
    * - Unchanged
      - TopMetal1, TopVia1, TopMetal2 and TopVia2, every cell and every pin
 
-The upper layers change because 14 of the tapped nets ran partly on Metal4 or Metal5
-(all eight ``synced`` registers' Q, three flow index bits, ``next_path_b``,
-``next_valid`` and the opcode bit), and a net whose pins change is routed again whole.
-They now run on Metal2 and Metal3, so their upper shapes are gone, and a few neighbours
-shifted a wire on Metal4. Keeping those shapes would need a router that adds a branch to
-a routed net, which the layout tool does not do. A fix that taps only nets on the lower
-layers would change Metal1 to Metal3 alone.
+The upper layers change because nine of the tapped nets ran partly on Metal4 or Metal5
+(four ``synced`` registers' Q, the three flow index bits, ``dec_flow[2]`` and
+``dec_played``), and a net whose pins change is routed again whole. They now run on
+Metal2 and Metal3, so their upper shapes are gone, and five other nets shifted a wire on
+Metal4 or Metal5. Keeping those shapes would need the tapped nets' old wiring held while
+only the new branches are routed, for example as special wiring in a scratch session
+whose routes are then spliced into the DEF, which this flow does not do. A fix that taps
+only nets on the lower layers would change Metal1 to Metal3 alone.
 
 Checks
 ------
@@ -130,7 +136,8 @@ kit update's Liberty and extraction rules, the patched design and bench, and the
 RTL resynthesized (with the kit update's replacements) as its synthesis netlist. Its
 ``[frozen]`` table holds base layers, pins, pin order, outline, the clock trees and the top
 metals to the kit update ECO's final DEF. The renamed spare flops are its listed
-exceptions, since the clock tree names them anew on the same clock nets. ``make
+exceptions, each by its spare name and its register name, since the clock tree names
+them anew on the same clock nets. Every other spare flop is compared. ``make
 equivalence-metal`` proves the routed netlist equal to the patched RTL, and the level has
 the own checks of the other two (clock arrivals, hold buffers, layers, reset domains, scan
 shift on all eight chains, the X check and the change list).

@@ -564,6 +564,23 @@ from repair as soon as they are placed, and the flops once the tree reaches them
 0.15 points of utilization (52.50% to 52.65% over the L core at the spare stage, tie cells
 included).
 
+Clock trees
+-----------
+
+Each clock gets one tree from its pin, built after placement with ``sg13g2_buf_16`` at
+the root, leaves of at most eight sinks (the cells' fanout limit) and a skew bound of
+0.2 ns. The SRAMs' clock pins are sinks of the register tree, not of a tree of their own.
+The tree builder prices a clock wire by its straight length, but no wire crosses a data
+SRAM block, since Metal1 to Metal4 are blocked over the macros and Metal5 runs along
+their rows. So before the tree is built, the loads of ``clk_core`` and of every gated
+clock net inside an SRAM channel move to a buffer at the channel's mouth, and the tree
+reaches the channel from its open side. After the tree, each SRAM clock pin gets one
+buffer, which brings it to within about 0.07 ns of its read data registers, which sit
+behind a clock gate. The own clock check holds each clock's insertion delay to 40% of
+its period and its skew to 4%, and each SRAM's clock pin to within 0.2 ns of the mean
+arrival at its read data registers (the run record "Clock tree: channel feeds and SRAM
+clock buffers").
+
 Layout timing
 -------------
 

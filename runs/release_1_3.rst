@@ -1,0 +1,103 @@
+Release 1.3: make signoff from a clean checkout
+================================================
+
+``make signoff`` runs on a fresh clone of commit ce243a9 in ``/work/rel13``, with an empty
+``build/`` and the locked files beside it for sign-off's ``lock`` check, from 02:49:45 on 28
+December 2026. ``bash .ci/run`` ran on a second clone of the same commit, with an empty
+``HOME`` and at low priority, beside the first 14 minutes. This is release 1.3. It rebuilds
+all three levels from synthesis on the fixed RTL: the closed block with spare cells, the
+kit update ECO on it and the metal-only ECO on that. Its closed, kit update ECO and metal
+ECO layouts equal those of the main build from which the sign-off record was renewed
+(``final.def`` SHA-256 95ea20b9..., 4ea1548e... and 7a636f48...).
+
+State of the run
+----------------
+
+The builds, the own checks, the equivalence proofs, scan shift and the X checks of all
+three levels ended by 03:41:40 (51.9 minutes), and each own check failed on its planted
+fault. The closed block's release run ended in SIGNOFF PASS at 04:54 (4,072 s). The kit
+update ECO's release run started after it, and the metal ECO's and the hand-off follow.
+They had not ended when this record was last written; at this machine's pace the whole
+run takes about five hours, and they are recorded here as they end.
+
+Own checks on the layouts, from the run's log:
+
+.. code-block:: text
+
+   closed:  check_clocks: every clock within its bounds (clk_core slow: insertion 3.284, skew 0.292, worst SRAM 0.072 ns)
+            hold buffers: 6478, 70199 um2 of 2080453 um2 cell area, 3.37% (limit 10%)
+            scan shift: 8 passed, 0 failed; xprop: passed, no bit X or Z
+   ECO:     changed instances 34209: added 16195, removed 0, replaced 17807, resized 146, moved 7985
+            spare instances changed 0; PASS: no banned instance, every SRAM where it was
+            eqcheck: EQUIVALENT (exit 0)
+            check_clocks: every clock within its bounds (clk_core slow: 3.376, 0.314, 0.077 ns)
+            hold buffers: 7112, 76359 um2 of 2276704 um2 cell area, 3.35% (limit 10%)
+   metal:   eqcheck: EQUIVALENT (exit 0)
+            check_clocks: every clock within its bounds (clk_core slow: 3.376, 0.314, 0.077 ns)
+            metal_changes: 540823 cells before, 540823 after; 78 instances connected anew on 224 pins, 10 renamed
+            metal_changes: 153 nets rewired, 10 of them renamed; masks changed: Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+            metal_changes: PASS: every cell as before
+
+Closed block, ``signoff run signoff/waitara_sps.toml --release -j 14``:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 29 s
+   PASS  structure    6 of 6 items passed, 114 s
+   PASS  placement    3 of 3 items passed, 172 s
+   PASS  bench        17 of 17 items passed, 185 s
+   PASS  grid         7 of 7 items passed, 449 s
+   PASS  antenna      1 of 1 items passed, 475 s
+   PASS  coverage     3 of 3 items passed, 525 s
+   PASS  macros       11 of 11 items passed, 542 s
+   PASS  equiv        6 of 6 items passed, 560 s
+   PASS  crossings    6 of 6 items passed, 564 s
+   PASS  parasitics   3 of 3 items passed, 735 s
+   PASS  electrical   19 of 19 items passed, 738 s
+   PASS  slack        39 of 39 items passed, 759 s
+   PASS  corners      12 of 12 items passed, 760 s
+   PASS  gatesim      24 of 24 items passed, 1081 s
+   PASS  exceptions   3 of 3 items passed, 1178 s
+   PASS  constrained  19 of 19 items passed, 1179 s
+   PASS  clocks       22 of 22 items passed, 1179 s
+   PASS  sdc          22 of 22 items passed, 1180 s
+   PASS  power        5 of 5 items passed, 1972 s
+   PASS  routing      6 of 6 items passed, 2486 s
+   PASS  mutants      2 of 2 items passed, 2588 s
+   PASS  ir           2 of 2 items passed, 3296 s
+   PASS  rtl          7 of 7 items passed, 3358 s
+   PASS  lvs          11 of 11 items passed, 3987 s
+   PASS  drc          3 of 3 items passed, 4072 s
+   N/A   levels       no macro is a hardened block with a gds a
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS waitara_sps: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Figures of the closed block's release run: setup +0.588 ns and hold +0.107 ns, worst of
+all modes and corners; 80.91 mW on the bench workload; static IR drop 0.084% on VDD
+(1.01 mV) and 0.073% on VSS; 2,080,453 um2 of standard cells; 8.051 m of wire; mutants
+26 of 30 and 15 of 20 in control logic; router violations 0, DRC markers (main deck) 0,
+LVS clean. ``record`` passed all 20 figures against the renewed ``runs/signoff.csv``.
+
+``scripts/sram_input_hold.tcl`` on the closed block's release run, fast corner, ``MARGIN=0.1``:
+
+.. code-block:: text
+
+   fast_1p32V_m40C: 778 SRAM input pins, worst 0.1071 ns at u_dline_b.u_data_1.u_macro/A_DIN[30], 0 below 0.100 ns
+
+Other runs
+----------
+
+- ``bash .ci/run`` on commit ce243a9 passed all ten steps in 827 s (``10 passed, 0
+  failed``), the function checks with mutants and the metal level's patched copy among
+  them.
+- Before the release, on the main build: a ``--only frozen`` run of the metal level with
+  no exception failed on exactly the 20 clock-tree changes (``spare_03_sdfrbpq_1_0
+  (removed)`` and so on), and with the ten spare names and ten register names listed it
+  passed (``frozen.except allows 20 changes``). The metal level's mutant check on the
+  patched copy caught 26 of 30 and 16 of 20.
