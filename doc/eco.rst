@@ -131,8 +131,7 @@ closed block, the updated Liberty and extraction rules at each corner, and a ``[
 table that holds pins, pin order, outline, clock trees and the TopMetal1 grid to the
 closed block's final DEF. ``signoff run signoff/waitara_sps_eco.toml --release`` ends in
 SIGNOFF PASS, 31 checks passed, in the run that ``make signoff`` made from a clean
-checkout at release 1.2 (runs/release_1_2.rst), as at release 1.1. At release 1.3 its
-release run had not ended when this note was written (runs/release_1_3.rst). Its DRC is
+checkout at release 1.3 (runs/release_1_3.rst), as at releases 1.1 and 1.2. Its DRC is
 the kit's main rule deck, with no marker. The kit's extra rules are left out of a release
 of this size. A run of the whole deck on its own, 862 rules, ended with no marker on the
 ECO GDS of release 1.0 and of release 1.1 (runs/drc_extra.rst). It has not run on the ECO

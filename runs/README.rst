@@ -322,11 +322,11 @@ later runs are held within 2% of them.
      - clock_channel_feeds.rst
    * - release 1.3: ``make signoff`` from a clean checkout, three levels on the fixed RTL
      - ce243a9
-     - closed block SIGNOFF PASS, ``--release`` (30 passed); builds, own checks and equivalence of all three levels passed; the two ECOs' release runs and the hand-off not ended when recorded
-     - +0.588 (closed)
+     - closed block and kit-update ECO SIGNOFF PASS, ``--release`` (30 and 31 passed); builds, own checks and equivalence of all three levels passed; the metal ECO's release run and the hand-off not ended when recorded
+     - +0.588; ECO +0.591
      - 0.00
-     - +0.107 (closed); SRAM inputs +0.1071
+     - +0.107; ECO +0.110; SRAM inputs +0.1071, +0.1160
      - 27 gcell edges over the derated capacity (ECO 2, metal 3), all with free tracks
-     - closed: main rules 0 markers; extra rules not run (a release)
-     - cell area 2.080 (closed, standard cells)
+     - closed and ECO: main rules 0 markers; extra rules not run (a release)
+     - cell area 2.080; ECO 2.277 (standard cells)
      - release_1_3.rst

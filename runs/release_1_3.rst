@@ -15,8 +15,8 @@ State of the run
 
 The builds, the own checks, the equivalence proofs, scan shift and the X checks of all
 three levels ended by 03:41:40 (51.9 minutes), and each own check failed on its planted
-fault. The closed block's release run ended in SIGNOFF PASS at 04:54 (4,072 s). The kit
-update ECO's release run started after it, and the metal ECO's and the hand-off follow.
+fault. The closed block's release run ended in SIGNOFF PASS at 04:54 (4,072 s), and the
+kit update ECO's at 06:04 (4,263 s). The metal ECO's release run and the hand-off follow.
 They had not ended when this record was last written; at this machine's pace the whole
 run takes about five hours, and they are recorded here as they end.
 
@@ -84,11 +84,65 @@ all modes and corners; 80.91 mW on the bench workload; static IR drop 0.084% on 
 26 of 30 and 15 of 20 in control logic; router violations 0, DRC markers (main deck) 0,
 LVS clean. ``record`` passed all 20 figures against the renewed ``runs/signoff.csv``.
 
-``scripts/sram_input_hold.tcl`` on the closed block's release run, fast corner, ``MARGIN=0.1``:
+After the kit update ECO, ``signoff run signoff/waitara_sps_eco.toml --release -j 14``:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 32 s
+   PASS  structure    6 of 6 items passed, 110 s
+   PASS  bench        17 of 17 items passed, 184 s
+   PASS  placement    3 of 3 items passed, 226 s
+   PASS  antenna      1 of 1 items passed, 292 s
+   PASS  grid         7 of 7 items passed, 466 s
+   PASS  coverage     3 of 3 items passed, 536 s
+   PASS  macros       11 of 11 items passed, 536 s
+   PASS  equiv        6 of 6 items passed, 552 s
+   PASS  crossings    6 of 6 items passed, 573 s
+   PASS  parasitics   3 of 3 items passed, 699 s
+   PASS  electrical   19 of 19 items passed, 700 s
+   PASS  slack        39 of 39 items passed, 730 s
+   PASS  corners      17 of 17 items passed, 748 s
+   PASS  frozen       6 of 6 items passed, 943 s
+   PASS  gatesim      24 of 24 items passed, 946 s
+   PASS  exceptions   3 of 3 items passed, 1104 s
+   PASS  constrained  19 of 19 items passed, 1104 s
+   PASS  clocks       22 of 22 items passed, 1104 s
+   PASS  power        5 of 5 items passed, 1107 s
+   PASS  sdc          22 of 22 items passed, 1107 s
+   PASS  mutants      2 of 2 items passed, 1942 s
+   PASS  routing      6 of 6 items passed, 2819 s
+   PASS  ir           2 of 2 items passed, 3291 s
+   PASS  rtl          7 of 7 items passed, 3340 s
+   PASS  lvs          11 of 11 items passed, 4134 s
+   PASS  drc          3 of 3 items passed, 4263 s
+   N/A   levels       no macro is a hardened block with a gds a
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS waitara_sps_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Figures of the ECO's release run: setup +0.591 ns and hold +0.110 ns; 82.58 mW; static IR
+drop 0.087% on VDD (1.05 mV) and 0.073% on VSS; 2,276,704 um2 of standard cells; 8.193 m
+of wire; 85,929 cells in its reference netlist; mutants 26 of 30 and 15 of 20; router
+violations 0, DRC markers 0, LVS clean. Its ``frozen`` check passed with 0 changes on
+pins, pin order, outline, clock trees and the top metals, and counted 16,194 cells added,
+0 removed, 17,953 resized and 7,985 moved, and 70,427 nets rerouted. The change list's
+7,985 moved instances (7,863 also replaced, 61 also resized, 61 only moved) are that
+``cells_moved`` figure, and the 17,807 replaced and 146 resized instances are its
+``cells_resized``.
+
+``scripts/sram_input_hold.tcl`` on each release run, fast corner, ``MARGIN=0.1``, with the
+Liberty that sign-off used there (the kit update's for the ECO):
 
 .. code-block:: text
 
    fast_1p32V_m40C: 778 SRAM input pins, worst 0.1071 ns at u_dline_b.u_data_1.u_macro/A_DIN[30], 0 below 0.100 ns
+   fast_1p32V_m40C: 778 SRAM input pins, worst 0.1160 ns at u_dline_b.u_data_3.u_macro/A_DIN[31], 0 below 0.100 ns
+
+The lines are the closed block's and the kit update ECO's.
 
 Other runs
 ----------
