@@ -237,9 +237,7 @@ Sign-off state and DRC
 All three sets are signed off: ``signoff run signoff/waitara_sps.toml --release``,
 ``signoff run signoff/waitara_sps_eco.toml --release`` and ``signoff run
 signoff/waitara_sps_metal_eco.toml --release`` each end in SIGNOFF PASS on the layouts
-that ``make`` builds, at release 1.2 (runs/release_1_2.rst). At release 1.3 the release
-runs of the closed block and the kit-update ECO have ended in SIGNOFF PASS, and the metal
-ECO's had not ended when this note was written (runs/release_1_3.rst). The metal set's sign-off
+that ``make`` builds, at release 1.3 (runs/release_1_3.rst). The metal set's sign-off
 configuration also holds the cells' masters and places, the pins, the clock trees and
 the top metals to the kit-update ECO's DEF.
 

@@ -322,11 +322,11 @@ later runs are held within 2% of them.
      - clock_channel_feeds.rst
    * - release 1.3: ``make signoff`` from a clean checkout, three levels on the fixed RTL
      - ce243a9
-     - closed block and kit-update ECO SIGNOFF PASS, ``--release`` (30 and 31 passed); builds, own checks and equivalence of all three levels passed; the metal ECO's release run and the hand-off not ended when recorded
-     - +0.588; ECO +0.591
+     - SIGNOFF PASS on all three levels, ``--release`` (30, 31 and 31 passed); builds, own checks and equivalence of all three levels passed; the hand-off and the exit status not recorded
+     - +0.588; ECO +0.591; metal +0.591
      - 0.00
-     - +0.107; ECO +0.110; SRAM inputs +0.1071, +0.1160
+     - +0.107; ECO +0.110; metal +0.110; SRAM inputs +0.1071, +0.1160, +0.1160
      - 27 gcell edges over the derated capacity (ECO 2, metal 3), all with free tracks
-     - closed and ECO: main rules 0 markers; extra rules not run (a release)
+     - main rules 0 markers on all three; extra rules not run (a release)
      - cell area 2.080; ECO 2.277 (standard cells)
      - release_1_3.rst

@@ -16,9 +16,9 @@ State of the run
 The builds, the own checks, the equivalence proofs, scan shift and the X checks of all
 three levels ended by 03:41:40 (51.9 minutes), and each own check failed on its planted
 fault. The closed block's release run ended in SIGNOFF PASS at 04:54 (4,072 s), and the
-kit update ECO's at 06:04 (4,263 s). The metal ECO's release run and the hand-off follow.
-They had not ended when this record was last written; at this machine's pace the whole
-run takes about five hours, and they are recorded here as they end.
+kit update ECO's at 06:04 (4,263 s), and the metal ECO's at 07:24 (about 4,800 s). The
+hand-off sets follow; they and the exit status of ``make signoff`` had not been recorded
+when this record was last written.
 
 Own checks on the layouts, from the run's log:
 
@@ -142,7 +142,56 @@ Liberty that sign-off used there (the kit update's for the ECO):
    fast_1p32V_m40C: 778 SRAM input pins, worst 0.1071 ns at u_dline_b.u_data_1.u_macro/A_DIN[30], 0 below 0.100 ns
    fast_1p32V_m40C: 778 SRAM input pins, worst 0.1160 ns at u_dline_b.u_data_3.u_macro/A_DIN[31], 0 below 0.100 ns
 
-The lines are the closed block's and the kit update ECO's.
+   fast_1p32V_m40C: 778 SRAM input pins, worst 0.1160 ns at u_dline_b.u_data_3.u_macro/A_DIN[31], 0 below 0.100 ns
+
+The lines are the closed block's, the kit update ECO's and the metal ECO's.
+
+After the metal-only ECO, ``signoff run signoff/waitara_sps_metal_eco.toml --release -j 14``:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 43 s
+   PASS  structure    6 of 6 items passed, 161 s
+   PASS  bench        17 of 17 items passed, 267 s
+   PASS  antenna      1 of 1 items passed, 416 s
+   PASS  placement    3 of 3 items passed, 580 s
+   PASS  coverage     3 of 3 items passed, 771 s
+   PASS  grid         7 of 7 items passed, 782 s
+   PASS  equiv        6 of 6 items passed, 788 s
+   PASS  crossings    6 of 6 items passed, 799 s
+   PASS  macros       11 of 11 items passed, 821 s
+   PASS  electrical   19 of 19 items passed, 933 s
+   PASS  parasitics   3 of 3 items passed, 936 s
+   PASS  slack        39 of 39 items passed, 962 s
+   PASS  corners      17 of 17 items passed, 981 s
+   PASS  gatesim      24 of 24 items passed, 1221 s
+   PASS  frozen       10 of 10 items passed, 1231 s
+   PASS  exceptions   3 of 3 items passed, 1410 s
+   PASS  constrained  19 of 19 items passed, 1411 s
+   PASS  clocks       22 of 22 items passed, 1411 s
+   PASS  sdc          22 of 22 items passed, 1415 s
+   PASS  mutants      2 of 2 items passed, 1426 s
+   PASS  power        5 of 5 items passed, 1427 s
+   PASS  routing      6 of 6 items passed, 3260 s
+   PASS  ir           2 of 2 items passed, 3916 s
+   PASS  rtl          7 of 7 items passed, 3939 s
+   PASS  lvs          11 of 11 items passed, 4671 s
+   PASS  drc          3 of 3 items passed, 4750 s
+   N/A   levels       no macro is a hardened block with a gds a
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS waitara_sps_metal_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Figures of the metal ECO's release run: setup +0.591 ns and hold +0.110 ns; 82.50 mW;
+static IR drop 0.087% on VDD (1.05 mV) and 0.073% on VSS; 86,288 cells in its reference
+netlist; mutants 26 of 30 and 16 of 20 on the patched copy; DRC markers 0, LVS clean. Its
+``frozen`` check passed with 0 changes on base layers, pins, pin order, outline, clock
+trees and the four top-metal layers, and counted 10 cells added and 10 removed, the ten
+spare flops under their register names, which its ``except`` list names one by one.
 
 Other runs
 ----------
