@@ -182,6 +182,19 @@ module egress_unpacker (
     end
   end
 
+  // first beats of media packets offered, only for the first-beat check in the top
+  logic [7:0] first_beats_offered;
+  logic       first_beat_load;
+
+  assign first_beat_load = load_out & (skid_valid ? skid_sop & ~skid_mgmt : emit & beat_sop & ~head_mgmt);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      first_beats_offered <= '0;
+    else if (first_beat_load)
+      first_beats_offered <= first_beats_offered + 8'd1;
+  end
+
   logic out_clk;
   logic skid_clk;
 

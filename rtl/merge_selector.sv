@@ -766,6 +766,16 @@ module merge_selector #(
     end
   end
 
+  // plays decided, only for the first-beat check in the top
+  logic [7:0] plays_decided;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      plays_decided <= '0;
+    else if (load_play)
+      plays_decided <= plays_decided + 8'd1;
+  end
+
   // The decision takes one cycle: the read address of a play is registered at its end,
   // in read_address when the sequencer is free and in next_start when it is not.
   decision_in_one_cycle: assert property (@(posedge clk) disable iff (!rst_n)

@@ -588,18 +588,14 @@ module waitara_sps #(
     .cnt_data             (cnt_data)
   );
 
-  // Fixed latency. A play decided while nothing of an earlier packet is left in the read
-  // sequencer, the memories or the egress unpacker offers its first beat at most 8 cycles
-  // after the decision, unless out_ready was low in between.
+  // Fixed latency. Plays leave in the order of their decisions, so the play counted k-th
+  // must have its first beat counted k-th within 8 cycles, unless out_ready was low in the
+  // decision cycle or the seven after it.
   first_beat_in_time: assert property (@(posedge clk_core) disable iff (!core_rst_n)
-    $past(u_merge.load_play & ~u_merge.read_active & ~u_merge.next_valid &
-          (u_egress.credits == 3'd4) & ~u_egress.skid_valid & ~out_valid, 8) |->
-      (out_valid & out_sop & ~out_mgmt) | $past(out_valid & out_sop & ~out_mgmt, 1) |
-      $past(out_valid & out_sop & ~out_mgmt, 2) | $past(out_valid & out_sop & ~out_mgmt, 3) |
-      $past(out_valid & out_sop & ~out_mgmt, 4) | $past(out_valid & out_sop & ~out_mgmt, 5) |
-      $past(out_valid & out_sop & ~out_mgmt, 6) | $past(out_valid & out_sop & ~out_mgmt, 7) |
-      ~$past(out_ready, 1) | ~$past(out_ready, 2) | ~$past(out_ready, 3) | ~$past(out_ready, 4) |
-      ~$past(out_ready, 5) | ~$past(out_ready, 6) | ~$past(out_ready, 7) | ~$past(out_ready, 8));
+    $past(u_merge.load_play, 8) &
+      $past(out_ready, 1) & $past(out_ready, 2) & $past(out_ready, 3) & $past(out_ready, 4) &
+      $past(out_ready, 5) & $past(out_ready, 6) & $past(out_ready, 7) & $past(out_ready, 8) |->
+      8'(u_egress.first_beats_offered - $past(u_merge.plays_decided, 7)) < 8'd128);
 
   // chains are stitched after placement
   assign scan_out = '0;
