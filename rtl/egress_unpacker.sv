@@ -10,6 +10,8 @@ module egress_unpacker (
   // words from the merge selector
   input  logic         word_issue,
   output logic         word_space,
+  output logic         beat_offered,
+  output logic         output_held,
   input  logic         word_valid,
   input  logic [255:0] word_data,
   input  logic         word_sop,
@@ -157,7 +159,9 @@ module egress_unpacker (
   logic         skid_eop;
   logic         skid_mgmt;
 
-  assign load_out = ~out_valid | out_ready;
+  assign load_out     = ~out_valid | out_ready;
+  assign beat_offered = load_out & (skid_valid | emit);
+  assign output_held  = ~load_out;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -77,6 +77,8 @@ module merge_selector #(
   // egress unpacker
   output logic                word_issue,
   input  logic                word_space,
+  input  logic                beat_offered,
+  input  logic                output_held,
   output logic                word_valid,
   output logic [255:0]        word_data,
   output logic                word_sop,
@@ -332,8 +334,29 @@ module merge_selector #(
   logic             pick_valid;
   logic             pick_may_play;
 
+  // Beats read but not yet offered at the output. After an output stall the egress FIFO
+  // stays as full as it was when out_ready rose, so a play waits for these beats to drop
+  // to eight, seven while the output holds its beat, before its decision. Its first beat
+  // then follows the last of them within 8 cycles, and the pause in reads drains the extra
+  // word without a gap at the output.
+  logic [3:0] beats_ahead;
+  logic [3:0] beats_read;
+  logic [3:0] beats_left;
+
+  assign beats_read = issue ? ((read_last & ~read_tail[4]) ? 4'd1 : 4'd2) : 4'd0;
+  assign beats_left = beats_ahead + (read_active ? {3'd0, read_tail[4]} + 4'd1 : 4'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      beats_ahead <= '0;
+    else
+      beats_ahead <= beats_ahead + beats_read - 4'(beat_offered);
+  end
+
   // a play is granted only when its first word can follow the word now being read
-  assign window_open = ~next_valid & (~read_active | read_last) & ~(grant_valid & grant_play);
+  assign window_open = ~next_valid & (~read_active | read_last) &
+                       ((beats_left <= 4'd7) | ((beats_left == 4'd8) & ~output_held)) &
+                       ~(grant_valid & grant_play);
 
   always_comb begin
     for (int f = 0; f < FLOWS; f++) begin

@@ -414,6 +414,8 @@ module waitara_sps #(
   logic [FLOWS-1:0]    flow_idle;
   logic                word_issue;
   logic                word_space;
+  logic                beat_offered;
+  logic                output_held;
   logic                word_valid;
   logic [255:0]        word_data;
   logic                word_sop;
@@ -481,6 +483,8 @@ module waitara_sps #(
     .flow_idle        (flow_idle),
     .word_issue       (word_issue),
     .word_space       (word_space),
+    .beat_offered     (beat_offered),
+    .output_held      (output_held),
     .word_valid       (word_valid),
     .word_data        (word_data),
     .word_sop         (word_sop),
@@ -492,29 +496,31 @@ module waitara_sps #(
 
   // egress toward the decapsulator
   egress_unpacker u_egress (
-    .clk         (clk_core),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .word_issue  (word_issue),
-    .word_space  (word_space),
-    .word_valid  (word_valid),
-    .word_data   (word_data),
-    .word_sop    (word_sop),
-    .word_eop    (word_eop),
-    .word_mgmt   (word_mgmt),
-    .word_flow   (word_flow),
-    .word_tail   (word_tail),
-    .reply_grant (reply_grant),
-    .reply_data  (reply_data),
-    .reply_flow  (reply_flow),
-    .out_valid   (out_valid),
-    .out_ready   (out_ready),
-    .out_sop     (out_sop),
-    .out_eop     (out_eop),
-    .out_mgmt    (out_mgmt),
-    .out_data    (out_data),
-    .out_keep    (out_keep),
-    .out_flow    (out_flow)
+    .clk          (clk_core),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .word_issue   (word_issue),
+    .word_space   (word_space),
+    .beat_offered (beat_offered),
+    .output_held  (output_held),
+    .word_valid   (word_valid),
+    .word_data    (word_data),
+    .word_sop     (word_sop),
+    .word_eop     (word_eop),
+    .word_mgmt    (word_mgmt),
+    .word_flow    (word_flow),
+    .word_tail    (word_tail),
+    .reply_grant  (reply_grant),
+    .reply_data   (reply_data),
+    .reply_flow   (reply_flow),
+    .out_valid    (out_valid),
+    .out_ready    (out_ready),
+    .out_sop      (out_sop),
+    .out_eop      (out_eop),
+    .out_mgmt     (out_mgmt),
+    .out_data     (out_data),
+    .out_keep     (out_keep),
+    .out_flow     (out_flow)
   );
 
   // management
