@@ -335,10 +335,10 @@ module merge_selector #(
   logic             pick_may_play;
 
   // Beats read but not yet offered at the output. After an output stall the egress FIFO
-  // stays as full as it was when out_ready rose, so a play waits for these beats to drop
-  // to eight, seven while the output holds its beat, before its decision. Its first beat
-  // then follows the last of them within 8 cycles, and the pause in reads drains the extra
-  // word without a gap at the output.
+  // stays as full as it was when out_ready rose, and a play decided while the previous
+  // packet's last word waits for its read slot would offer its first beat a cycle late.
+  // So a play or reply waits until these beats and the word being read come to eight,
+  // seven while the output holds its beat.
   logic [3:0] beats_ahead;
   logic [3:0] beats_read;
   logic [3:0] beats_left;
