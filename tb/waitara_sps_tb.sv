@@ -533,6 +533,84 @@ module waitara_sps_tb;
     end
   endfunction
 
+  // drain after a stall
+  bit       drain_armed = 0;
+  bit       drain_on = 0;
+  bit       drain_busy = 0;
+  longint   drain_low = 0;
+  longint   drain_rise = 0;
+  longint   drain_cycles = 0;
+  longint   drain_busy_cycles = 0;
+  int       drain_owed_packets = 0;
+  int       drain_owed_beats = 0;
+  int       drain_beats = 0;
+  int       drain_gaps = 0;
+
+  // Packets the model played before the rise that have not left, and their beats still to
+  // move. Each flow's list is in decision order, so the walk stops at the first later one.
+  function automatic int drain_owed(output int beats);
+    int n = 0;
+    beats = 0;
+    for (int f = 0; f < FLOWS; f++)
+      foreach (exp_media[f][i]) begin
+        expect_t e = exp_media[f][i];
+        if (e.p.start >= drain_rise) break;
+        if (e.p.optional) continue;
+        n++;
+        beats += beats_of(e.p.data.size());
+        if (in_pkt && e == pkt_exp) beats -= pkt.size() / 16;
+      end
+    return n;
+  endfunction
+
+  // Once out_ready is high again after the armed stall, out_valid must be high in every
+  // cycle until every packet due before the rise has left. Called before the cycle's beat
+  // is taken.
+  function automatic void drain_watch();
+    int beats;
+    if (drain_armed) begin
+      if (out_ready !== 1'b1) begin
+        drain_low++;
+        return;
+      end
+      if (drain_low == 0) return;
+      drain_armed = 0;
+      drain_on = 1;
+      drain_busy = 1;
+      drain_rise = core_cycle;
+      drain_beats = 0;
+      drain_gaps = 0;
+      drain_busy_cycles = 0;
+      drain_owed_packets = drain_owed(drain_owed_beats);
+    end
+    if (drain_busy) begin
+      if (out_valid === 1'b1) drain_busy_cycles++;
+      else drain_busy = 0;
+    end
+    if (!drain_on) return;
+    if (out_ready !== 1'b1) begin
+      fail("bench: out_ready fell while the backlog drained");
+      drain_on = 0;
+      return;
+    end
+    if (out_valid !== 1'b1) begin
+      if (drain_gaps == 0)
+        fail($sformatf("drain: no beat offered %0d cycles after out_ready rose, %0d packets due before the rise still to leave",
+                       core_cycle - drain_rise, drain_owed(beats)));
+      drain_gaps++;
+    end else drain_beats++;
+  endfunction
+
+  // called after the cycle's beat
+  function automatic void drain_done();
+    int beats;
+    if (!drain_on || drain_owed(beats) > 0) return;
+    drain_on = 0;
+    drain_cycles = core_cycle - drain_rise + 1;
+    info($sformatf("drain: out_ready rose after %0d low cycles with %0d packets (%0d beats) due and still to leave; they left in %0d cycles, in which %0d beats moved and %0d cycles had none",
+                   drain_low, drain_owed_packets, drain_owed_beats, drain_cycles, drain_beats, drain_gaps));
+  endfunction
+
   // Outputs are judged only once a reset has acted: the block may start from any state.
   always @(negedge rst_core_n) reset_acted = 1;
 
@@ -557,12 +635,14 @@ module waitara_sps_tb;
                out_keep !== pv_keep || out_flow !== pv_flow || out_data !== pv_data)
         fail("a beat changed while it waited for out_ready");
     end
+    drain_watch();
     if (out_ready !== 1'b1) ready_low_cycles++;
     else if (out_valid !== 1'b1) avail++;
     if (out_valid === 1'b1 && out_ready === 1'b1) begin
       last_beat_cycle = core_cycle;
       beat();
     end
+    drain_done();
     pv_valid = out_valid;
     pv_ready = out_ready;
     pv_sop = out_sop;
