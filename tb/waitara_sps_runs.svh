@@ -290,6 +290,72 @@
     overflow_ok = 0;
     if (!out_count.exists(hold_id)) fail($sformatf("the packet held in its read, id %0d, never came", hold_id));
     read_all(rd, gr);
+
+    // the rise of out_ready after a stall, on either phase
+    stall_drain(600);
+    stall_drain(601);
+  endtask
+
+  // A stall under load. After a core reset flows 0 to 7 take turns at line rate with
+  // 60-byte frames, B 200 ns behind A, and out_ready goes low for the given number of
+  // cycles from 10 cycles after the first packet falls due. Once it rises the output must
+  // offer a beat in every cycle until the backlog has left.
+  task automatic stall_drain(int stall);
+    localparam int  FLOWS_USED = 8;
+    localparam int  DELAY = 1500;
+    localparam int  ENTRIES = 128;
+    localparam int  FRAMES = 600;
+    localparam int  LENGTH = 60;
+    localparam int  STALL_AFTER = 10;
+    localparam real B_LAG_NS = 200.0;
+    bytes_t rd [FLOWS], gr, got;
+    bit [15:0] first;
+    longint arrival;
+    real t;
+    core_reset_idle();
+    for (int f = 0; f < FLOWS_USED; f++) begin
+      skew_ns[f] = B_LAG_NS;
+      cfg[f] = make_entry(f, DELAY, 0, ENTRIES * f, ENTRIES);
+      write_flow(f, cfg[f]);
+    end
+
+    // traffic
+    t = $realtime + 200.0;
+    first = next_seq[0];
+    for (int i = 0; i < FRAMES; i++) send_packet(i % FLOWS_USED, t + real'(i) * wire_ns(LENGTH));
+
+    // the stall, from the first packet's due time on the port time base
+    arrival = -1;
+    while (arrival < 0) begin
+      @(posedge clk_core);
+      arrival = arrival_of(0, 0, first);
+    end
+    while (core_cycle < arrival + DELAY + STALL_AFTER) @(posedge clk_core);
+    drain_low = 0;
+    drain_armed = 1;
+    rdy_pause = stall;
+    at_time(t + real'(FRAMES) * wire_ns(LENGTH) + B_LAG_NS);
+    drain();
+
+    if (drain_armed || drain_low != stall)
+      fail($sformatf("bench: out_ready was low for %0d cycles of a stall of %0d", drain_low, stall));
+    else if (drain_on)
+      fail($sformatf("drain: packets due before out_ready rose at cycle %0d never all left", drain_rise));
+    else
+      info($sformatf("drain: after the stall of %0d cycles out_valid stayed high for %0d cycles from the rise",
+                     stall, drain_busy_cycles));
+    drain_armed = 0;
+    drain_on = 0;
+    drain_busy = 0;
+
+    // every packet played once, its twin dropped
+    read_all(rd, gr);
+    for (int f = 0; f < FLOWS_USED; f++) begin
+      got = rd[f];
+      expect_counts(got, f, '{C_PLAYED, C_LOST, C_DUP, C_OVF_A, C_OVF_B},
+                    '{FRAMES / FLOWS_USED, 0, FRAMES / FLOWS_USED, 0, 0},
+                    $sformatf("stall of %0d cycles", stall));
+    end
   endtask
 
   // Management on both paths during line-rate media, out_ready toggling: every command
