@@ -12,6 +12,11 @@ module egress_unpacker (
   output logic         word_space,
   output logic         beat_offered,
   output logic         output_held,
+  output logic [2:0]   free_1,
+  output logic [2:0]   free_2,
+  output logic [2:0]   free_3,
+  input  logic         word_coming,
+  input  logic         word_coming_upper,
   input  logic         word_valid,
   input  logic [255:0] word_data,
   input  logic         word_sop,
@@ -198,6 +203,94 @@ module egress_unpacker (
     else if (first_beat_load)
       first_beats_offered <= first_beats_offered + 8'd1;
   end
+
+  // Free entries one, two and three cycles on, counting no new read and taking out_ready
+  // as high from the next cycle on. The merge selector grants a play only when its first
+  // word will find an entry in its read slot. Beats leave in FIFO order, so the pops of
+  // the next three cycles are the word ends among the first beats that can emit by then:
+  // stored words at once, the word now arriving a cycle later, the one behind it two.
+  logic [2:0] stored;
+  logic       ahead_valid [3];
+  logic       ahead_upper [3];
+  logic [1:0] ahead_ready [3];
+  logic       beat_end [4];
+  logic [1:0] beat_ready [4];
+  logic       beat_there [4];
+  logic [2:0] free_by [3];
+
+  assign stored = write_pointer - read_pointer;
+
+  // the next three words
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      ahead_valid[k] = 1'b0;
+      ahead_upper[k] = word_coming_upper;
+      ahead_ready[k] = 2'd2;
+      if (3'(k) < stored) begin
+        ahead_valid[k] = 1'b1;
+        ahead_upper[k] = ~fifo_entry[read_pointer[1:0] + 2'(k)][1] | fifo_entry[read_pointer[1:0] + 2'(k)][7];
+        ahead_ready[k] = 2'd0;
+      end else if (3'(k) == stored) begin
+        ahead_valid[k] = word_valid | word_coming;
+        if (word_valid) begin
+          ahead_upper[k] = ~word_eop | word_tail[4];
+          ahead_ready[k] = 2'd1;
+        end
+      end else if (3'(k) == stored + 3'd1) begin
+        ahead_valid[k] = word_valid & word_coming;
+      end
+    end
+  end
+
+  // the next three beats, each with its word end and the first cycle it can emit
+  always_comb begin
+    logic half;
+    logic [1:0] word;
+    half = upper_half;
+    word = '0;
+    for (int k = 0; k < 4; k++) begin
+      beat_there[k] = 1'b0;
+      beat_end[k]   = 1'b0;
+      beat_ready[k] = 2'd3;
+    end
+    for (int k = 0; k < 3; k++) begin
+      if (ahead_valid[word]) begin
+        beat_there[k] = 1'b1;
+        beat_ready[k] = ahead_ready[word];
+        beat_end[k]   = half | ~ahead_upper[word];
+        half = ~beat_end[k];
+        word = word + 2'(beat_end[k]);
+      end
+    end
+  end
+
+  // one beat a cycle while the skid buffer is empty
+  always_comb begin
+    logic skid;
+    logic go;
+    logic [1:0] next;
+    logic [2:0] free;
+    skid = skid_valid;
+    next = '0;
+    free = credits;
+    for (int cycle = 0; cycle < 3; cycle++) begin
+      go = ~skid & beat_there[next] & (beat_ready[next] <= 2'(cycle));
+      free = free + 3'(go & beat_end[next]);
+      free_by[cycle] = free;
+      skid = (cycle == 0) & ~load_out & (skid | go);
+      next = next + 2'(go);
+    end
+  end
+
+  assign free_1 = free_by[0];
+  assign free_2 = free_by[1];
+  assign free_3 = free_by[2];
+
+  free_entries_foreseen: assert property (@(posedge clk) disable iff (!rst_n)
+    (credits == $past(free_1) - 3'($past(word_issue))) &
+    ($past(rst_n, 2) -> credits == $past(free_2, 2) - 3'($past(word_issue, 2)) - 3'($past(word_issue))) &
+    ($past(rst_n, 3) & $past(load_out, 2) ->
+       credits == $past(free_3, 3) - 3'($past(word_issue, 3)) - 3'($past(word_issue, 2)) - 3'($past(word_issue))));
 
   logic out_clk;
   logic skid_clk;

@@ -79,6 +79,11 @@ module merge_selector #(
   input  logic                word_space,
   input  logic                beat_offered,
   input  logic                output_held,
+  input  logic [2:0]          free_1,
+  input  logic [2:0]          free_2,
+  input  logic [2:0]          free_3,
+  output logic                word_coming,
+  output logic                word_coming_upper,
   output logic                word_valid,
   output logic [255:0]        word_data,
   output logic                word_sop,
@@ -334,14 +339,19 @@ module merge_selector #(
   logic             pick_valid;
   logic             pick_may_play;
 
-  // Beats read but not yet offered at the output. After an output stall the egress FIFO
-  // stays as full as it was when out_ready rose, and a play decided while the previous
-  // packet's last word waits for its read slot would offer its first beat a cycle late.
-  // So a play or reply waits until these beats and the word being read come to eight,
-  // seven while the output holds its beat.
+  // The window opens only when a play decided in the next cycle can offer its first beat
+  // within 8 cycles. Its first word is read one or two cycles after the decision, and the
+  // beat leaves six cycles after that read. The beats ahead of it, read and not yet offered
+  // plus those of the word still to be read, must come to eight, or seven while the output
+  // holds its beat. And its first word, after the last word of the packet being read, must
+  // find a FIFO entry in its read slot. After an output stall the FIFO is full and entries
+  // come free only as its words leave, so the egress unpacker foresees its free entries
+  // for the next three cycles.
   logic [3:0] beats_ahead;
   logic [3:0] beats_read;
   logic [3:0] beats_left;
+  logic       beats_in_time;
+  logic       entry_in_time;
 
   assign beats_read = issue ? ((read_last & ~read_tail[4]) ? 4'd1 : 4'd2) : 4'd0;
   assign beats_left = beats_ahead + (read_active ? {3'd0, read_tail[4]} + 4'd1 : 4'd0);
@@ -353,9 +363,17 @@ module merge_selector #(
       beats_ahead <= beats_ahead + beats_read - 4'(beat_offered);
   end
 
-  // a play is granted only when its first word can follow the word now being read
-  assign window_open = ~next_valid & (~read_active | read_last) &
-                       ((beats_left <= 4'd7) | ((beats_left == 4'd8) & ~output_held)) &
+  assign beats_in_time = (beats_left <= 4'd7) | ((beats_left == 4'd8) & ~output_held);
+
+  // the last word, if any, takes the first free entry in a read slot
+  always_comb begin
+    if (read_active)
+      entry_in_time = core_time[0] ? word_space & (free_2 >= 3'd2) : (free_1 != '0) & (free_3 >= 3'd2);
+    else
+      entry_in_time = core_time[0] ? free_2 != '0 : free_3 != '0;
+  end
+
+  assign window_open = ~next_valid & (~read_active | read_last) & beats_in_time & entry_in_time &
                        ~(grant_valid & grant_play);
 
   always_comb begin
@@ -821,6 +839,10 @@ module merge_selector #(
     tag_flow   <= '{read_flow, tag_flow[0], tag_flow[1]};
     tag_tail   <= '{read_tail, tag_tail[0], tag_tail[1]};
   end
+
+  // the word that reaches the egress unpacker in the next cycle
+  assign word_coming       = tag_valid[2];
+  assign word_coming_upper = ~tag_last[2] | tag_tail[2][4];
 
   // path select toward the egress unpacker
   always_ff @(posedge clk or negedge rst_n) begin

@@ -416,6 +416,11 @@ module waitara_sps #(
   logic                word_space;
   logic                beat_offered;
   logic                output_held;
+  logic [2:0]          free_1;
+  logic [2:0]          free_2;
+  logic [2:0]          free_3;
+  logic                word_coming;
+  logic                word_coming_upper;
   logic                word_valid;
   logic [255:0]        word_data;
   logic                word_sop;
@@ -485,6 +490,11 @@ module waitara_sps #(
     .word_space       (word_space),
     .beat_offered     (beat_offered),
     .output_held      (output_held),
+    .free_1           (free_1),
+    .free_2           (free_2),
+    .free_3           (free_3),
+    .word_coming      (word_coming),
+    .word_coming_upper(word_coming_upper),
     .word_valid       (word_valid),
     .word_data        (word_data),
     .word_sop         (word_sop),
@@ -503,6 +513,11 @@ module waitara_sps #(
     .word_space   (word_space),
     .beat_offered (beat_offered),
     .output_held  (output_held),
+    .free_1       (free_1),
+    .free_2       (free_2),
+    .free_3       (free_3),
+    .word_coming  (word_coming),
+    .word_coming_upper (word_coming_upper),
     .word_valid   (word_valid),
     .word_data    (word_data),
     .word_sop     (word_sop),
