@@ -15,6 +15,8 @@ module egress_unpacker (
   output logic [2:0]   free_1,
   output logic [2:0]   free_2,
   output logic [2:0]   free_3,
+  output logic [2:0]   free_2_held,
+  output logic [2:0]   free_3_held,
   input  logic         word_coming,
   input  logic         word_coming_upper,
   input  logic         word_valid,
@@ -216,7 +218,6 @@ module egress_unpacker (
   logic       beat_end [4];
   logic [1:0] beat_ready [4];
   logic       beat_there [4];
-  logic [2:0] free_by [3];
 
   assign stored = write_pointer - read_pointer;
 
@@ -264,33 +265,47 @@ module egress_unpacker (
     end
   end
 
-  // one beat a cycle while the skid buffer is empty
-  always_comb begin
-    logic skid;
-    logic go;
-    logic [1:0] next;
-    logic [2:0] free;
-    skid = skid_valid;
-    next = '0;
-    free = credits;
-    for (int cycle = 0; cycle < 3; cycle++) begin
-      go = ~skid & beat_there[next] & (beat_ready[next] <= 2'(cycle));
-      free = free + 3'(go & beat_end[next]);
-      free_by[cycle] = free;
-      skid = (cycle == 0) & ~load_out & (skid | go);
-      next = next + 2'(go);
+  // One beat a cycle while the skid buffer is empty. The figures are worked out for the
+  // output taking its beat in this cycle and for it holding the beat, and out_ready picks
+  // one in the merge selector.
+  logic [2:0] free_with [2][3];
+
+  for (genvar held = 0; held < 2; held++) begin : gen_foresight
+    always_comb begin
+      logic skid;
+      logic go;
+      logic [1:0] next;
+      logic [2:0] free;
+      skid = skid_valid;
+      next = '0;
+      free = credits;
+      for (int cycle = 0; cycle < 3; cycle++) begin
+        go = ~skid & beat_there[next] & (beat_ready[next] <= 2'(cycle));
+        free = free + 3'(go & beat_end[next]);
+        free_with[held][cycle] = free;
+        skid = (cycle == 0) & (held != 0) & (skid | go);
+        next = next + 2'(go);
+      end
     end
   end
 
-  assign free_1 = free_by[0];
-  assign free_2 = free_by[1];
-  assign free_3 = free_by[2];
+  assign free_1      = free_with[0][0];
+  assign free_2      = free_with[0][1];
+  assign free_3      = free_with[0][2];
+  assign free_2_held = free_with[1][1];
+  assign free_3_held = free_with[1][2];
+
+  logic [2:0] free_2_foreseen;
+  logic [2:0] free_3_foreseen;
+
+  assign free_2_foreseen = load_out ? free_2 : free_2_held;
+  assign free_3_foreseen = load_out ? free_3 : free_3_held;
 
   free_entries_foreseen: assert property (@(posedge clk) disable iff (!rst_n)
     (credits == $past(free_1) - 3'($past(word_issue))) &
-    ($past(rst_n, 2) -> credits == $past(free_2, 2) - 3'($past(word_issue, 2)) - 3'($past(word_issue))) &
+    ($past(rst_n, 2) -> credits == $past(free_2_foreseen, 2) - 3'($past(word_issue, 2)) - 3'($past(word_issue))) &
     ($past(rst_n, 3) & $past(load_out, 2) ->
-       credits == $past(free_3, 3) - 3'($past(word_issue, 3)) - 3'($past(word_issue, 2)) - 3'($past(word_issue))));
+       credits == $past(free_3_foreseen, 3) - 3'($past(word_issue, 3)) - 3'($past(word_issue, 2)) - 3'($past(word_issue))));
 
   logic out_clk;
   logic skid_clk;

@@ -82,6 +82,8 @@ module merge_selector #(
   input  logic [2:0]          free_1,
   input  logic [2:0]          free_2,
   input  logic [2:0]          free_3,
+  input  logic [2:0]          free_2_held,
+  input  logic [2:0]          free_3_held,
   output logic                word_coming,
   output logic                word_coming_upper,
   output logic                word_valid,
@@ -333,8 +335,8 @@ module merge_selector #(
   logic [4:0]       grant_flow;
   logic [4:0]       grant_last;
   logic             window_open;
-  logic [FLOWS:0]   request;
-  logic [FLOWS:0]   request_upper;
+  logic             window_ready;
+  logic             window_held;
   logic [4:0]       pick;
   logic             pick_valid;
   logic             pick_may_play;
@@ -350,8 +352,9 @@ module merge_selector #(
   logic [3:0] beats_ahead;
   logic [3:0] beats_read;
   logic [3:0] beats_left;
-  logic       beats_in_time;
-  logic       entry_in_time;
+  logic       window_base;
+  logic       entry_ready;
+  logic       entry_held;
 
   assign beats_read = issue ? ((read_last & ~read_tail[4]) ? 4'd1 : 4'd2) : 4'd0;
   assign beats_left = beats_ahead + (read_active ? {3'd0, read_tail[4]} + 4'd1 : 4'd0);
@@ -363,43 +366,62 @@ module merge_selector #(
       beats_ahead <= beats_ahead + beats_read - 4'(beat_offered);
   end
 
-  assign beats_in_time = (beats_left <= 4'd7) | ((beats_left == 4'd8) & ~output_held);
-
   // the last word, if any, takes the first free entry in a read slot
   always_comb begin
-    if (read_active)
-      entry_in_time = core_time[0] ? word_space & (free_2 >= 3'd2) : (free_1 != '0) & (free_3 >= 3'd2);
-    else
-      entry_in_time = core_time[0] ? free_2 != '0 : free_3 != '0;
-  end
-
-  assign window_open = ~next_valid & (~read_active | read_last) & beats_in_time & entry_in_time &
-                       ~(grant_valid & grant_play);
-
-  always_comb begin
-    for (int f = 0; f < FLOWS; f++) begin
-      request[f] = eligible[f] & (window_open | ~may_play[f]) &
-                   ~(grant_valid & ~grant_reply & (grant_flow == 5'(f)));
-    end
-    request[FLOWS] = reply_request & ~reply_busy & window_open & ~(grant_valid & grant_reply);
-    for (int i = 0; i <= FLOWS; i++)
-      request_upper[i] = request[i] & (5'(i) > grant_last);
-  end
-
-  always_comb begin
-    pick = '0;
-    for (int i = FLOWS; i >= 0; i--) begin
-      if ((|request_upper) ? request_upper[i] : request[i])
-        pick = 5'(i);
-    end
-    pick_may_play = 1'b1;
-    for (int f = 0; f < FLOWS; f++) begin
-      if (pick == 5'(f))
-        pick_may_play = may_play[f];
+    if (read_active) begin
+      entry_ready = core_time[0] ? word_space & (free_2 >= 3'd2) : (free_1 != '0) & (free_3 >= 3'd2);
+      entry_held  = core_time[0] ? word_space & (free_2_held >= 3'd2) : (free_1 != '0) & (free_3_held >= 3'd2);
+    end else begin
+      entry_ready = core_time[0] ? free_2 != '0 : free_3 != '0;
+      entry_held  = core_time[0] ? free_2_held != '0 : free_3_held != '0;
     end
   end
 
-  assign pick_valid = |request;
+  assign window_base  = ~next_valid & (~read_active | read_last) & ~(grant_valid & grant_play);
+  assign window_ready = window_base & (beats_left <= 4'd8) & entry_ready;
+  assign window_held  = window_base & (beats_left <= 4'd7) & entry_held;
+  assign window_open  = output_held ? window_held : window_ready;
+
+  // Round robin over the flows and the reply requester. out_ready comes late in the cycle,
+  // so the pick is made both with the window open and with it closed, and the window
+  // chooses between them at the grant register.
+  logic [4:0] pick_with [2];
+  logic       pick_valid_with [2];
+  logic       pick_may_play_with [2];
+
+  for (genvar open = 0; open < 2; open++) begin : gen_pick
+    logic [FLOWS:0] request;
+    logic [FLOWS:0] request_upper;
+
+    always_comb begin
+      for (int f = 0; f < FLOWS; f++) begin
+        request[f] = eligible[f] & ((open != 0) | ~may_play[f]) &
+                     ~(grant_valid & ~grant_reply & (grant_flow == 5'(f)));
+      end
+      request[FLOWS] = reply_request & ~reply_busy & (open != 0) & ~(grant_valid & grant_reply);
+      for (int i = 0; i <= FLOWS; i++)
+        request_upper[i] = request[i] & (5'(i) > grant_last);
+    end
+
+    always_comb begin
+      pick_with[open] = '0;
+      for (int i = FLOWS; i >= 0; i--) begin
+        if ((|request_upper) ? request_upper[i] : request[i])
+          pick_with[open] = 5'(i);
+      end
+      pick_may_play_with[open] = 1'b1;
+      for (int f = 0; f < FLOWS; f++) begin
+        if (pick_with[open] == 5'(f))
+          pick_may_play_with[open] = may_play[f];
+      end
+    end
+
+    assign pick_valid_with[open] = |request;
+  end
+
+  assign pick          = window_open ? pick_with[1] : pick_with[0];
+  assign pick_valid    = window_open ? pick_valid_with[1] : pick_valid_with[0];
+  assign pick_may_play = window_open ? pick_may_play_with[1] : pick_may_play_with[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

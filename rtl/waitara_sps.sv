@@ -419,6 +419,8 @@ module waitara_sps #(
   logic [2:0]          free_1;
   logic [2:0]          free_2;
   logic [2:0]          free_3;
+  logic [2:0]          free_2_held;
+  logic [2:0]          free_3_held;
   logic                word_coming;
   logic                word_coming_upper;
   logic                word_valid;
@@ -493,6 +495,8 @@ module waitara_sps #(
     .free_1           (free_1),
     .free_2           (free_2),
     .free_3           (free_3),
+    .free_2_held      (free_2_held),
+    .free_3_held      (free_3_held),
     .word_coming      (word_coming),
     .word_coming_upper(word_coming_upper),
     .word_valid       (word_valid),
@@ -516,6 +520,8 @@ module waitara_sps #(
     .free_1       (free_1),
     .free_2       (free_2),
     .free_3       (free_3),
+    .free_2_held  (free_2_held),
+    .free_3_held  (free_3_held),
     .word_coming  (word_coming),
     .word_coming_upper (word_coming_upper),
     .word_valid   (word_valid),
