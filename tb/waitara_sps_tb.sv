@@ -235,6 +235,10 @@ module waitara_sps_tb;
     return (n + 15) / 16;
   endfunction
 
+  function automatic int words_of(int n);
+    return (n + 31) / 32;
+  endfunction
+
   function automatic bit same(bytes_t a, bytes_t b);
     if (a.size() != b.size()) return 0;
     foreach (a[i]) if (a[i] != b[i]) return 0;
@@ -543,31 +547,40 @@ module waitara_sps_tb;
   longint   drain_busy_cycles = 0;
   int       drain_owed_packets = 0;
   int       drain_owed_beats = 0;
+  int       drain_owed_reads = 0;
   int       drain_beats = 0;
   int       drain_gaps = 0;
 
-  // Packets the model played before the rise that have not left, and their beats still to
-  // move. Each flow's list is in decision order, so the walk stops at the first later one.
-  function automatic int drain_owed(output int beats);
+  // Packets the model played before the rise that have not left, their beats still to
+  // move, and the cycles the ring needs to read them. The ring gives one 32-byte word
+  // every other cycle, so a packet takes two cycles for each word not yet read, and one
+  // more for a beat left over from a word already half sent. Each flow's list is in
+  // decision order, so the walk stops at the first later one.
+  function automatic int drain_owed(output int beats, output int reads);
     int n = 0;
     beats = 0;
+    reads = 0;
     for (int f = 0; f < FLOWS; f++)
       foreach (exp_media[f][i]) begin
         expect_t e = exp_media[f][i];
+        int sent;
         if (e.p.start >= drain_rise) break;
         if (e.p.optional) continue;
+        sent = in_pkt && e == pkt_exp ? pkt.size() / 16 : 0;
         n++;
-        beats += beats_of(e.p.data.size());
-        if (in_pkt && e == pkt_exp) beats -= pkt.size() / 16;
+        beats += beats_of(e.p.data.size()) - sent;
+        reads += 2 * (words_of(e.p.data.size()) - (sent + 1) / 2) + sent % 2;
       end
     return n;
   endfunction
 
-  // Once out_ready is high again after the armed stall, out_valid must be high in every
-  // cycle until every packet due before the rise has left. Called before the cycle's beat
+  // Once out_ready is high again after the armed stall, every packet due before the rise
+  // must leave within the cycles its ring reads take. A cycle without a beat is allowed
+  // only where reads take longer than beats, so with frames whose last word holds more
+  // than 16 bytes out_valid must be high in every cycle. Called before the cycle's beat
   // is taken.
   function automatic void drain_watch();
-    int beats;
+    int beats, reads;
     if (drain_armed) begin
       if (out_ready !== 1'b1) begin
         drain_low++;
@@ -581,7 +594,7 @@ module waitara_sps_tb;
       drain_beats = 0;
       drain_gaps = 0;
       drain_busy_cycles = 0;
-      drain_owed_packets = drain_owed(drain_owed_beats);
+      drain_owed_packets = drain_owed(drain_owed_beats, drain_owed_reads);
     end
     if (drain_busy) begin
       if (out_valid === 1'b1) drain_busy_cycles++;
@@ -594,21 +607,26 @@ module waitara_sps_tb;
       return;
     end
     if (out_valid !== 1'b1) begin
-      if (drain_gaps == 0)
-        fail($sformatf("drain: no beat offered %0d cycles after out_ready rose, %0d packets due before the rise still to leave",
-                       core_cycle - drain_rise, drain_owed(beats)));
       drain_gaps++;
+      if (drain_gaps == drain_owed_reads - drain_owed_beats + 1)
+        fail($sformatf("drain: no beat offered %0d cycles after out_ready rose, %0d such cycles where the reads allow %0d, %0d packets due before the rise still to leave",
+                       core_cycle - drain_rise, drain_gaps, drain_owed_reads - drain_owed_beats,
+                       drain_owed(beats, reads)));
     end else drain_beats++;
   endfunction
 
   // called after the cycle's beat
   function automatic void drain_done();
-    int beats;
-    if (!drain_on || drain_owed(beats) > 0) return;
+    int beats, reads;
+    if (!drain_on || drain_owed(beats, reads) > 0) return;
     drain_on = 0;
     drain_cycles = core_cycle - drain_rise + 1;
-    info($sformatf("drain: out_ready rose after %0d low cycles with %0d packets (%0d beats) due and still to leave; they left in %0d cycles, in which %0d beats moved and %0d cycles had none",
-                   drain_low, drain_owed_packets, drain_owed_beats, drain_cycles, drain_beats, drain_gaps));
+    info($sformatf("drain: out_ready rose in cycle %0d after %0d low cycles with %0d packets (%0d beats, %0d cycles of ring reads) due and still to leave; they left in %0d cycles, in which %0d beats moved and %0d cycles had none",
+                   drain_rise, drain_low, drain_owed_packets, drain_owed_beats, drain_owed_reads, drain_cycles,
+                   drain_beats, drain_gaps));
+    if (drain_cycles > drain_owed_reads)
+      fail($sformatf("drain: the packets due before the rise took %0d cycles to leave, their ring reads %0d",
+                     drain_cycles, drain_owed_reads));
   endfunction
 
   // Outputs are judged only once a reset has acted: the block may start from any state.
