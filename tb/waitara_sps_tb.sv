@@ -10,6 +10,11 @@ module waitara_sps_tb;
   localparam int  EARLY      = 8;
   localparam real SKEW_40US  = 40000.0;
   localparam int  MAX_ERRORS = 25;
+  // The ring gives one 32-byte word every other cycle, so a packet whose last word gives
+  // one beat takes a cycle more to read than to send. Each such packet excuses one later
+  // cycle without a beat from the timing count. At most READ_CREDIT are banked, and the
+  // bank empties whenever the output idles with nothing due.
+  localparam int  READ_CREDIT = 8;
   localparam int  REGION     = DESCRIPTORS / FLOWS;
   localparam bit [FLOWS-1:0] ALL = '1;
 
@@ -203,6 +208,8 @@ module waitara_sps_tb;
   int       pkt_flow;
   expect_t  pkt_exp;
   longint   avail = 0;
+  int       read_credit = 0;
+  int       read_credit_peak = 0;
   longint   ready_low_cycles = 0;
   longint   last_beat_cycle = 0;
   longint   pkt_start_cycle = 0;
@@ -317,6 +324,14 @@ module waitara_sps_tb;
       compare_reply(c.r, c.got, c.flow);
     end
     while (model.issues.size() > 0) fail({"bench: ", model.issues.pop_front()});
+  endfunction
+
+  // a packet or reply due in the model has not started
+  function automatic bit waiting();
+    for (int f = 0; f < FLOWS; f++)
+      foreach (exp_media[f][i])
+        if (!exp_media[f][i].started && !exp_media[f][i].p.optional) return 1;
+    return exp_reply.size() > 0 && !exp_reply[0].started;
   endfunction
 
   function automatic void check_late();
@@ -532,6 +547,9 @@ module waitara_sps_tb;
     end
     if (out_eop === 1'b1) begin
       in_pkt = 0;
+      read_credit += 2 * words_of(pkt.size()) - beats_of(pkt.size());
+      if (read_credit > READ_CREDIT) read_credit = READ_CREDIT;
+      if (read_credit > read_credit_peak) read_credit_peak = read_credit;
       if (pkt_mgmt) reply_done(pkt_flow, pkt);
       else media_done(pkt_flow, pkt);
     end
@@ -655,7 +673,11 @@ module waitara_sps_tb;
     end
     drain_watch();
     if (out_ready !== 1'b1) ready_low_cycles++;
-    else if (out_valid !== 1'b1) avail++;
+    else if (out_valid !== 1'b1) begin
+      if (!waiting()) read_credit = 0;
+      if (read_credit > 0) read_credit--;
+      else avail++;
+    end
     if (out_valid === 1'b1 && out_ready === 1'b1) begin
       last_beat_cycle = core_cycle;
       beat();
@@ -684,6 +706,7 @@ module waitara_sps_tb;
   end
 
   function automatic void flush_expected();
+    read_credit = 0;
     for (int f = 0; f < FLOWS; f++) exp_media[f].delete();
     exp_reply.delete();
     reply_cmp.delete();
