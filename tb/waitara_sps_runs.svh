@@ -291,28 +291,36 @@
     if (!out_count.exists(hold_id)) fail($sformatf("the packet held in its read, id %0d, never came", hold_id));
     read_all(rd, gr);
 
-    // the rise of out_ready after a stall, on either phase
-    stall_drain(600);
-    stall_drain(601);
+    // the rise of out_ready after a stall, on either phase, with frames whose last word
+    // is full and with frames whose last word gives one beat
+    stall_drain(600, 60);
+    stall_drain(601, 60);
+    stall_drain(600, 66);
+    stall_drain(601, 66);
+    stall_drain(600, 72);
+    stall_drain(601, 72);
   endtask
 
   // A stall under load. After a core reset flows 0 to 7 take turns at line rate with
-  // 60-byte frames, B 200 ns behind A, and out_ready goes low for the given number of
-  // cycles from 10 cycles after the first packet falls due. Once it rises the output must
-  // offer a beat in every cycle until the backlog has left.
-  task automatic stall_drain(int stall);
+  // frames of the given length, B 200 ns behind A, and out_ready goes low for the given
+  // number of cycles from 10 cycles after the first packet falls due. Once it rises the
+  // backlog must leave at the read rate (drain_watch).
+  task automatic stall_drain(int stall, int length);
     localparam int  FLOWS_USED = 8;
     localparam int  DELAY = 1500;
     localparam int  ENTRIES = 128;
     localparam int  FRAMES = 600;
-    localparam int  LENGTH = 60;
     localparam int  STALL_AFTER = 10;
     localparam real B_LAG_NS = 200.0;
     bytes_t rd [FLOWS], gr, got;
     bit [15:0] first;
     longint arrival;
     real t;
+    int held_peak = 0;
+    int words_peak = 0;
+    bit sampling = 1;
     core_reset_idle();
+    read_credit_peak = 0;
     for (int f = 0; f < FLOWS_USED; f++) begin
       skew_ns[f] = B_LAG_NS;
       cfg[f] = make_entry(f, DELAY, 0, ENTRIES * f, ENTRIES);
@@ -322,7 +330,24 @@
     // traffic
     t = $realtime + 200.0;
     first = next_seq[0];
-    for (int i = 0; i < FRAMES; i++) send_packet(i % FLOWS_USED, t + real'(i) * wire_ns(LENGTH));
+    for (int i = 0; i < FRAMES; i++) begin
+      int f = i % FLOWS_USED;
+      real ta = t + real'(i) * wire_ns(length);
+      void'(emit(f, next_seq[f], length, ta, ta + B_LAG_NS));
+      next_seq[f]++;
+    end
+
+    // storage held, high bounds of the model
+    fork
+      while (sampling) begin
+        @(posedge clk_core);
+        for (int p = 0; p < 2; p++) begin
+          if (model.ring_hi_used[p] > words_peak) words_peak = model.ring_hi_used[p];
+          for (int f = 0; f < FLOWS_USED; f++)
+            if (model.region_hi[f][p] > held_peak) held_peak = model.region_hi[f][p];
+        end
+      end
+    join_none
 
     // the stall, from the first packet's due time on the port time base
     arrival = -1;
@@ -334,7 +359,7 @@
     drain_low = 0;
     drain_armed = 1;
     rdy_pause = stall;
-    at_time(t + real'(FRAMES) * wire_ns(LENGTH) + B_LAG_NS);
+    at_time(t + real'(FRAMES) * wire_ns(length) + B_LAG_NS);
     drain();
 
     if (drain_armed || drain_low != stall)
@@ -347,6 +372,9 @@
     drain_armed = 0;
     drain_on = 0;
     drain_busy = 0;
+    sampling = 0;
+    info($sformatf("stall of %0d cycles with %0d-byte frames: at most %0d of a region's %0d entries and %0d ring words held on a path, %0d idle cycles excused at once",
+                   stall, length, held_peak, ENTRIES, words_peak, read_credit_peak));
 
     // every packet played once, its twin dropped
     read_all(rd, gr);
