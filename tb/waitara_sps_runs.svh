@@ -299,6 +299,7 @@
     stall_drain(601, 66);
     stall_drain(600, 72);
     stall_drain(601, 72);
+    stall_random();
   endtask
 
   // A stall under load. After a core reset flows 0 to 7 take turns at line rate with
@@ -383,6 +384,60 @@
       expect_counts(got, f, '{C_PLAYED, C_LOST, C_DUP, C_OVF_A, C_OVF_B},
                     '{FRAMES / FLOWS_USED, 0, FRAMES / FLOWS_USED, 0, 0},
                     $sformatf("stall of %0d cycles", stall));
+    end
+  endtask
+
+  // Stalls of random length at random times under line-rate traffic of mixed lengths,
+  // out_ready high between the stalls. Three frames in four are 65 to 112 bytes with a
+  // last word of 1 to 16 bytes, the others 60 to 600 bytes.
+  task automatic stall_random();
+    localparam int  DELAY = 1500;
+    localparam int  ENTRIES = 128;
+    localparam int  FRAMES = 400;
+    localparam int  STALLS = 12;
+    localparam real B_LAG_NS = 200.0;
+    bytes_t rd [FLOWS], gr, got;
+    int sent [FLOWS];
+    string lengths = "";
+    real t;
+    core_reset_idle();
+    read_credit_peak = 0;
+    for (int f = 0; f < FLOWS; f++) begin
+      skew_ns[f] = B_LAG_NS;
+      cfg[f] = make_entry(f, DELAY, 0, ENTRIES * f, ENTRIES);
+      write_flow(f, cfg[f]);
+      sent[f] = 0;
+    end
+
+    // traffic
+    t = $realtime + 200.0;
+    for (int i = 0; i < FRAMES; i++) begin
+      int f = rand_range(0, FLOWS - 1);
+      int length = chance(750) ? 32 * rand_range(2, 3) + rand_range(1, 16) : rand_range(60, 600);
+      void'(emit(f, next_seq[f], length, t, t + B_LAG_NS));
+      next_seq[f]++;
+      sent[f]++;
+      t += wire_ns(length);
+    end
+
+    // stalls, the first once packets fall due
+    core_edges(DELAY + 100);
+    for (int k = 0; k < STALLS; k++) begin
+      int stall = rand_range(1, 300);
+      core_edges(rand_range(50, 500));
+      rdy_pause = stall;
+      lengths = {lengths, $sformatf(" %0d", stall)};
+      while (rdy_pause > 0) core_edges(1);
+    end
+    at_time(t + B_LAG_NS);
+    drain();
+    info($sformatf("random stalls of%s cycles, %0d idle cycles excused at once", lengths, read_credit_peak));
+
+    read_all(rd, gr);
+    for (int f = 0; f < FLOWS; f++) begin
+      got = rd[f];
+      expect_counts(got, f, '{C_PLAYED, C_LOST, C_DUP, C_OVF_A, C_OVF_B},
+                    '{sent[f], 0, sent[f], 0, 0}, "random stalls");
     end
   endtask
 

@@ -1088,6 +1088,7 @@ module waitara_sps_tb;
 
   function automatic longint watchdog_cycles(string name);
     case (name)
+      "backpressure": return 120000;
       "mgmt_skew": return 260000;
       default:     return 90000;
     endcase
