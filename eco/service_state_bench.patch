@@ -107,10 +107,10 @@ index 72715ed..3f06ff4 100644
          r.sum_check = 1;
          r.sum_lo = r.lo[G_MDROP_A] + r.lo[G_MDROP_B] + r.lo[G_DUPCMD] + sum_extra;
 diff --git a/tb/README.rst b/tb/README.rst
-index 500ee5c..fdde142 100644
+index 9dd8fa4..7121f1e 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -85,6 +85,13 @@ The output monitor checks, from the first core reset on:
+@@ -86,6 +86,13 @@ The output monitor checks, from the first core reset on:
    that never comes.
  * Every reply equals the predicted reply: addresses, number, opcode, flow, status, zero
    fields, and each counter within the model's bounds.
@@ -124,7 +124,7 @@ index 500ee5c..fdde142 100644
  * Timing, described below.
  * The model's own view of each frame (good, bad, unmatched, errored, management) must
    agree with what the bench meant to send, except that a frame may be discarded for
-@@ -94,6 +101,7 @@ At the end of each run the traffic is drained and every flow's counters and the
+@@ -96,6 +103,7 @@ At the end of each run the traffic is drained and every flow's counters and the
  counters are read. The drain waits until the output has been idle for 300 cycles, because
  packets that may or may not come can still be queued behind a backlog. Nothing is then in
  flight, so the bounds are exact, except where a reset or a full ring left an outcome open.
@@ -132,7 +132,7 @@ index 500ee5c..fdde142 100644
  
  Timing
  ~~~~~~
-@@ -156,6 +164,14 @@ traffic is judged against the model's count from 64 cycles before the command (2
+@@ -279,6 +287,14 @@ traffic is judged against the model's count from 64 cycles before the command (2
  the merge counters, and only monotonic bounds during ``out_ready`` pauses) to 64 cycles
  after it, and ``played`` is at least the packets of the flow already seen leaving.
  
@@ -147,7 +147,7 @@ index 500ee5c..fdde142 100644
  Ring use has a low and a high bound too. The low bound counts only frames surely stored
  and releases a copy at its decision, except that a played packet longer than 512 bytes
  keeps its space until at most 512 bytes of it are left to leave. The interface
-@@ -280,12 +296,24 @@ Runs
+@@ -414,12 +430,24 @@ Runs
         before A sends again, must count it in ``errored_a``.
       - DR-6, DR-14; receive resets, first frame taken, errored counter
     * - ``resets_core``
@@ -176,7 +176,7 @@ index 500ee5c..fdde142 100644
     * - ``merge_findings``
       - One flow for each case that the merge models found, all running together with
         light traffic on flow 7, and no packet may leave twice or after a later one
-@@ -315,7 +343,8 @@ Runs
+@@ -449,7 +477,8 @@ Runs
         entry with the same fields on path B. The writes start one receive period apart
         from flow to flow, across the cycle of the first decision. Only A's 1000 may play,
         with ``played`` 1 and ``duplicates`` 2 on every flow, and in every round some
@@ -186,11 +186,13 @@ index 500ee5c..fdde142 100644
       - Merge protocol models, Findings (two bad heads holding the expected number,
         offset measured from a stale pair, the three restart findings, first form of the
         far-head rule, a table write repeats a packet); Merge protocol models, Checks seen
-@@ -356,10 +385,12 @@ The model takes these readings where the interface leaves room:
+@@ -490,12 +519,12 @@ The model takes these readings where the interface leaves room:
  Results
  -------
  
--Sign-off runs seed 1, and every run passes on the RTL with seeds 1 to 4. The last phases
+-Sign-off runs seed 1. Every run passes with seeds 1 to 4 on the RTL with the first-beat
+-fix, and on the RTL of commit 25abc95 every run but ``backpressure``, in which
+-``first_beat_in_time`` fails (Drain rate, above). The last phases
 -of ``errors`` and ``merge_findings`` were written for three faults of earlier RTL, and
 -``make review-cases`` puts each one back into a copy of the RTL
 -(``tests/cases/review/fault_*.patch``), on which its run must fail:
@@ -203,7 +205,7 @@ index 500ee5c..fdde142 100644
  
  * Bad copies counted at the verdict, stored or not. A region of size 0 then gives flow 0
    ``bad_a`` 6 and ``bad_b`` 3 beside overflows of 6 and 6, the full region gives flow 1
-@@ -369,10 +400,12 @@ of ``errors`` and ``merge_findings`` were written for three faults of earlier RT
+@@ -505,10 +534,12 @@ of ``errors`` and ``merge_findings`` were written for three faults of earlier RT
    are played (``errors``).
  * A decision in the cycle of an entry write that leaves the synchronized bit as it was,
    so B's 999 and 1000 play after A's 1000 (``played`` 3, ``duplicates`` 0) at one or two
@@ -218,7 +220,7 @@ index 500ee5c..fdde142 100644
  
  * A good head on path A more than 1,024 behind the expected number never ends
    synchronization. The restart on A alone then stays at flow 5's head, its packet is
-@@ -385,10 +418,13 @@ instead of being dropped, already fails the earlier phases of ``seqnum``. With t
+@@ -521,10 +552,13 @@ instead of being dropped, already fails the earlier phases of ``seqnum``. With t
  phases left out, flow 5's late A copies all play a second time (16 repeats,
  ``duplicates`` 0 where 16). These copies are not kept among the review cases.
  
@@ -236,7 +238,7 @@ index 500ee5c..fdde142 100644
  
  * Flow table entry 0 clocked on the falling edge loads a write half a cycle early. Only
    a lookup in the write's own core cycle would see it, and nothing at the ports fixes
-@@ -399,10 +435,5 @@ gaps:
+@@ -535,10 +569,5 @@ gaps:
  * Bit 1 of the byte enables of the bad closing beat that a receive reset writes. The
    frame is counted as errored whatever its byte count.
  
@@ -250,10 +252,10 @@ index 500ee5c..fdde142 100644
 +These mutant figures were taken before the last phases of ``errors``,
 +``merge_findings``, ``seqnum`` and ``region`` were added.
 diff --git a/tb/waitara_sps_runs.svh b/tb/waitara_sps_runs.svh
-index 0b99771..a4947e9 100644
+index 91a68ff..3e6da38 100644
 --- a/tb/waitara_sps_runs.svh
 +++ b/tb/waitara_sps_runs.svh
-@@ -731,6 +731,7 @@
+@@ -880,6 +880,7 @@
      real t0, t;
      intent_check = 0;
      power_on(32);
@@ -261,7 +263,7 @@ index 0b99771..a4947e9 100644
      for (int f = 0; f < FLOWS; f++) skew_ns[f] = SKEW_40US;
      configure_all(3600);
      align_ready[0] = 1;
-@@ -791,6 +792,153 @@
+@@ -940,6 +941,153 @@
      read_all(rd, gr);
    endtask
  
@@ -415,7 +417,7 @@ index 0b99771..a4947e9 100644
    // One packet of flow f from base time t, path B skew_ns[f] after path A (before it when
    // negative); extra_a and extra_b hold one copy back further
    function automatic void send_packet(int f, real t, impair_t fa = IMP_NONE, impair_t fb = IMP_NONE,
-@@ -1015,6 +1163,8 @@
+@@ -1164,6 +1312,8 @@
          string where = $sformatf("write %0d cycles after A's 1000", written[f] - arrival[f]);
          command(8'h02, f, null, 3, 0.0, 0, got);
          expect_counts(got, f, '{C_PLAYED, C_DUP}, '{1, 2}, where);
@@ -425,10 +427,10 @@ index 0b99771..a4947e9 100644
                         replied - arrival[f], start - arrival[f], ctr(got, C_PLAYED)));
          if (start >= 0 && replied >= 0) begin
 diff --git a/tb/waitara_sps_tb.sv b/tb/waitara_sps_tb.sv
-index d5d8c57..fb17687 100644
+index d4a2885..b9d4aad 100644
 --- a/tb/waitara_sps_tb.sv
 +++ b/tb/waitara_sps_tb.sv
-@@ -456,6 +456,27 @@ module waitara_sps_tb;
+@@ -475,6 +475,27 @@ module waitara_sps_tb;
      reply_got[int'(n)] = d;
    endfunction
  
@@ -456,7 +458,7 @@ index d5d8c57..fb17687 100644
    function automatic void compare_reply(reply_t r, bytes_t d, int f);
      string ctr_names [7];
      if (r.global_read) ctr_names = '{"unmatched_a", "unmatched_b", "errored_a", "errored_b",
-@@ -466,11 +487,12 @@ module waitara_sps_tb;
+@@ -485,11 +506,12 @@ module waitara_sps_tb;
        return;
      end
      if (f != r.out_flow) fail($sformatf("reply to command %0d on out_flow %0d, expected %0d", r.number, f, r.out_flow));
@@ -470,7 +472,7 @@ index d5d8c57..fb17687 100644
      for (int i = 0; i < 7; i++) begin
        int unsigned v = get32(d, 24 + 4*i);
        if (!r.counters) begin
-@@ -975,6 +997,8 @@ module waitara_sps_tb;
+@@ -1097,6 +1119,8 @@ module waitara_sps_tb;
    bit started = 0;
  
    task automatic finish_run();
