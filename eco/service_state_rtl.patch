@@ -1,5 +1,5 @@
 diff --git a/rtl/merge_selector.sv b/rtl/merge_selector.sv
-index 8029b88..eb6f5ce 100644
+index 4f38977..f1ebc4b 100644
 --- a/rtl/merge_selector.sv
 +++ b/rtl/merge_selector.sv
 @@ -3,7 +3,8 @@
@@ -21,7 +21,7 @@ index 8029b88..eb6f5ce 100644
  
    // egress unpacker
    output logic                word_issue,
-@@ -86,6 +89,8 @@ module merge_selector #(
+@@ -95,6 +98,8 @@ module merge_selector #(
    output logic [4:0]          word_tail
  );
  
@@ -30,7 +30,7 @@ index 8029b88..eb6f5ce 100644
    // core time
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n)
-@@ -661,6 +666,12 @@ module merge_selector #(
+@@ -724,6 +729,12 @@ module merge_selector #(
      end
    end
  
@@ -43,7 +43,7 @@ index 8029b88..eb6f5ce 100644
    for (genvar f = 0; f < FLOWS; f++) begin : gen_state
      logic        decided;
      logic        expected_clk;
-@@ -712,8 +723,23 @@ module merge_selector #(
+@@ -775,8 +786,23 @@ module merge_selector #(
          end
        end
      end
@@ -145,7 +145,7 @@ index 7cb9870..cca8685 100644
        for (int b = 0; b < 4; b++)
          reply_data[8*(24 + 4*k + b) +: 8] = cnt_data[32*k + 8*(3 - b) +: 8] & {8{read_q}};
 diff --git a/rtl/waitara_sps.sv b/rtl/waitara_sps.sv
-index decaaf2..1941fb6 100644
+index cbb155c..04473a6 100644
 --- a/rtl/waitara_sps.sv
 +++ b/rtl/waitara_sps.sv
 @@ -412,6 +412,8 @@ module waitara_sps #(
@@ -156,8 +156,8 @@ index decaaf2..1941fb6 100644
 +  logic [FLOWS-1:0]    flow_last_b;
    logic                word_issue;
    logic                word_space;
-   logic                word_valid;
-@@ -479,6 +481,8 @@ module waitara_sps #(
+   logic                beat_offered;
+@@ -488,6 +490,8 @@ module waitara_sps #(
      .a_release        (a_release),
      .b_release        (b_release),
      .flow_idle        (flow_idle),
@@ -165,8 +165,8 @@ index decaaf2..1941fb6 100644
 +    .flow_last_b      (flow_last_b),
      .word_issue       (word_issue),
      .word_space       (word_space),
-     .word_valid       (word_valid),
-@@ -541,6 +545,8 @@ module waitara_sps #(
+     .beat_offered     (beat_offered),
+@@ -568,6 +572,8 @@ module waitara_sps #(
      .flow_base            (flow_base),
      .flow_size            (flow_size),
      .flow_idle            (flow_idle),
