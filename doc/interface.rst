@@ -294,9 +294,9 @@ the flow or rule 5 moves to the new numbers. A restart that lands 1 to 1,024 num
 behind loses the new packets until their numbers pass the expected one, and so does a
 gap of 64,512 to 65,535 numbers lost on both paths.
 
-A played packet's first beat leaves at most 8 core cycles after its decision while
-``out_ready`` is high, once the beats of earlier packets have left. Both copies of every packet at up to 40 us of path skew, at line
-rate with 64-byte frames, are held until played or dropped.
+A played packet's first beat is offered at most 8 core cycles after its decision, unless
+``out_ready`` is low in between. Both copies of every packet at up to 40 us of path skew,
+at line rate with 64-byte frames, are held until played or dropped.
 
 Storage
 ~~~~~~~
