@@ -380,20 +380,57 @@ Read pipeline and latency
    * - +1
      - output register
 
-That is 6 or 7 cycles, and 8 when the decision waits for the previous packet's last
-word. The egress unpacker has a four-word FIFO whose free entries are lent to the read
-sequencing as credits, so a word is read only when it has room. If ``out_ready`` was low
-shortly before a decision, words of earlier packets leave first, and the 8-cycle bound
-holds once ``out_ready`` has been high long enough for them to drain.
+The output register takes the first beat in cycle 6 or 7, and the port offers it from the
+next cycle, 7 or 8 cycles after the decision. The egress unpacker has a four-word FIFO
+whose free entries are lent to the read sequencer as credits, so a word is read only when
+it has room. An entry comes free when the last beat of its word leaves the FIFO, and a
+read can take it in the next cycle.
+
+A play or a reply is granted only in a window that keeps this timing for every packet.
+The read sequencer must hold no packet waiting in ``next_start``, it must be idle or on a
+packet's last word, and no earlier grant may be in its decision cycle. Beyond that, a
+stall of the output leaves beats of earlier packets in the FIFO. While the backlog
+drains, reads and beats run at full rate, so the FIFO stays as full as it was when
+``out_ready`` rose, and a play decided then could find its first beat or its first word
+held back. So two more things must hold in the grant cycle:
+
+* The beats read but not yet offered at the output, with those of the last word still
+  to be read, come to at most eight, or seven while the output holds its beat. The new
+  packet's first beat then follows the last beat ahead of it in time.
+* The new packet's first word finds a free FIFO entry in its read slot, which is two
+  cycles after the grant when the grant falls in a read slot and three when it falls
+  between them. A last word still to be read must first find an entry in the next read
+  slot: in the grant cycle itself, or in the cycle after it.
+
+The egress unpacker works out its free entries one, two and three cycles ahead, with no
+new read and with ``out_ready`` high from the next cycle on. Beats leave the FIFO in
+order, one a cycle while the skid buffer is empty, and a word can leave five cycles after
+its read. The assertion ``free_entries_foreseen`` in the egress unpacker compares these
+figures with the entries that then come free, the three-cycle figure only where
+``out_ready`` was high as assumed. Requirement 3 counts from the decision, one cycle after
+the grant, so a play whose first beat is held back by ``out_ready`` falling after the
+grant is excused, and every later grant sees the state as it is.
+
+For example, while a backlog of 60-byte packets (two words each) drains after a stall,
+the beat count swings between eight and nine. A grant on a packet's last word comes in
+the cycle in which that word is read, and the new packet's first word takes the next
+read slot, so its first beat is offered 8 cycles after the decision and the output keeps
+one beat per cycle. With 66-byte packets (words of two, two and one beat) the FIFO is
+full of words when ``out_ready`` rises, and the beat count would allow a grant before an
+entry is free for the word ahead. The window then stays closed until the entries come in
+time, and the first word is still read in the first slot that has room for it, so the
+backlog drains at the read rate of one word every other cycle.
 
 Two assertions in the RTL check requirement 3 in every bench run. ``decision_in_one_cycle``
 in the merge selector requires the read address of a play to be registered, in
 ``read_address`` or in ``next_start``, at the end of its decision cycle.
-``first_beat_in_time`` in the top requires a play decided while nothing of an earlier
-packet is left in the sequencer, the memories or the egress unpacker to offer its first
-beat at most 8 cycles after the decision, unless ``out_ready`` was low in between. Over
-the twelve bench runs the first beat comes 7 or 8 cycles after such a decision: the same
-check with a bound of 7 fails (``make review-cases``).
+``first_beat_in_time`` in the top pairs every play with its own first beat. The merge
+selector counts the plays decided and the egress unpacker the first beats of media packets
+as they are offered. Plays leave in the order of their decisions, so the play counted k-th
+must see the k-th first beat at most 8 cycles after its decision, unless ``out_ready`` is
+low in the decision cycle or in the seven after it. Over the twelve bench runs every play
+decided with ``out_ready`` high until its first beat offers that beat 7 or 8 cycles after
+the decision, and the same check with a bound of 7 fails (``make review-cases``).
 
 A reply's grant is a registered pulse one cycle after its decision, in which the egress
 takes ``reply_data``. A new reply is not granted until the previous reply's words have
