@@ -3,6 +3,10 @@
 # of the RTL, and the bench run that covers the case must fail on it. The fixed-latency assertions get
 # the same treatment: a first beat one cycle late and a decision over two cycles must each fail their
 # assertion, and the first-beat check with a bound of 7 cycles must fail too, since 8 are reached.
+# Four more weaken the read window: without its count of the beats ahead of a play, without
+# the beat that the output holds, without the free FIFO entries, or counting in a read slot
+# the entries free a cycle too late. Each must fail the first-beat check. One more foresees
+# the free entries as if the output never held its beat, and must fail free_entries_foreseen.
 # Three more patches each put back one fault of earlier RTL, which the last phases of errors and
 # merge_findings were written for. Run from the repository root.
 set -euo pipefail
@@ -28,6 +32,11 @@ cases=(
   "latency/first-beat latency_first_beat_late.patch lone_copy ASSERT:first_beat_in_time"
   "latency/decision latency_decision_late.patch workload ASSERT:decision_in_one_cycle"
   "latency/bound-7 latency_bound_7.patch lone_copy ASSERT:first_beat_in_time"
+  "latency/backlog latency_backlog.patch backpressure ASSERT:first_beat_in_time"
+  "latency/held-beat latency_held_beat.patch mgmt_load ASSERT:first_beat_in_time"
+  "latency/entries latency_entries.patch backpressure ASSERT:first_beat_in_time"
+  "latency/entry-slot latency_entry_slot.patch backpressure ASSERT:first_beat_in_time"
+  "latency/foresight-held foresight_held.patch backpressure ASSERT:free_entries_foreseen"
   "fault/write-decision fault_write_decision.patch merge_findings FAIL"
   "fault/bad-unstored fault_bad_unstored.patch errors FAIL"
   "fault/length-wrap fault_length_wrap.patch errors FAIL"
