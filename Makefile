@@ -300,6 +300,23 @@ service-cases: patched
 review-cases:
 	bash tests/review/review_cases.sh
 
+# Bounded proof of the read window (requirement 3) on the merge selector and the egress
+# unpacker of rtl/, as the top connects them (tests/formal/README.rst). About 15 minutes
+# on three threads, outside CI. The solver's folders are build/formal-window/bmc and cover.
+FORMAL_WINDOW := build/formal-window
+FORMAL_WINDOW_RTL := rtl/clock_gate.sv rtl/head_queue.sv rtl/merge_selector.sv rtl/egress_unpacker.sv
+
+.PHONY: formal-window
+formal-window:
+	rm -rf $(FORMAL_WINDOW) && mkdir -p $(FORMAL_WINDOW)
+	python3 tests/formal/boolean_sva.py --out $(FORMAL_WINDOW)/rtl --same rtl/waitara_sps.sv:first_beat_in_time \
+	    $(FORMAL_WINDOW_RTL) tests/formal/window_harness.sv | tee $(FORMAL_WINDOW)/assertions.txt
+	sby -f -d $(FORMAL_WINDOW)/cover tests/formal/window.sby cover > $(FORMAL_WINDOW)/cover.log 2>&1 & \
+	sby -f -d $(FORMAL_WINDOW)/bmc tests/formal/window.sby bmc > $(FORMAL_WINDOW)/bmc.log 2>&1; \
+	wait
+	python3 tests/formal/window_verdict.py --run $(FORMAL_WINDOW)/bmc --cover $(FORMAL_WINDOW)/cover \
+	    --assertions $(FORMAL_WINDOW)/assertions.txt | tee $(FORMAL_WINDOW)/verdict.txt
+
 # sign-off's constraint and tap checks on the placed layout
 early: $(RESULTS)/detail_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/detail_place.def
