@@ -107,6 +107,8 @@ module window_harness #(
   logic [2:0]          free_1;
   logic [2:0]          free_2;
   logic [2:0]          free_3;
+  logic [2:0]          free_2_held;
+  logic [2:0]          free_3_held;
   logic                word_coming;
   logic                word_coming_upper;
   logic                word_valid;
