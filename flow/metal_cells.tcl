@@ -330,81 +330,9 @@ foreach gate $gates {
 }
 close $stream
 
-# taps
-# A signal is tapped on its own net or on the output of a buffer that it drives, the one
-# nearest its new loads with room for them. A net routed above Metal3 counts as further
-# away by a fixed length, since tapping it routes it again on the upper layers.
-
-# A tap buffer is the free spare buffer within the tap distance of the tap that makes the
-# shortest way from the tap to the new loads. Where none brings them nearer, the loads
-# join the tapped net directly.
-proc take_tap_buffer {tap target} {
-    set best ""
-    set best_cost Inf
-    foreach inst $::free(buf) {
-        set place [centre $inst]
-        if {[distance $tap $place] > $::metal_tap_distance} continue
-        set cost [expr {[distance $tap $place] + [distance $place $target] + [weaker $inst]}]
-        if {$cost < $best_cost} { set best $inst; set best_cost $cost }
-    }
-    if {$best eq "" || [distance [centre $best] $target] >= [distance $tap $target]} { return "" }
-    set ::free(buf) [lsearch -all -inline -not -exact $::free(buf) $best]
-    return $best
-}
-
-set buffers {}
-foreach name [dict keys $signals] {
-    set loads $signal_loads($name)
-    if {![llength $loads]} continue
-    set target [mean [load_places $loads]]
-    set candidates [lsort -unique $signal_alternatives($name)]
-    for {set k 0} {$k < [llength $candidates]} {incr k} {
-        foreach iterm [[lindex $candidates $k] getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} continue
-            set out [[$inst findITerm X] getNet]
-            if {$out ne "NULL"} { lappend candidates $out }
-        }
-    }
-    set best ""
-    set best_cost Inf
-    foreach net $candidates {
-        if {[loads_of $net] + 1 > $metal_fanout_limit} continue
-        set driver [[$net getFirstOutput] getInst]
-        set cost [expr {[distance [centre $driver] $target] + [upper_layers $net] * $metal_upper_layer_cost}]
-        if {$cost < $best_cost} { set best $net; set best_cost $cost }
-    }
-    if {$best eq ""} { fail "$name has no net with room for [llength $loads] more loads" }
-    set tapped($name) $best
-    set tap_place [centre [[$best getFirstOutput] getInst]]
-
-    # Far loads take one buffer beside the tap, so the tapped net gains one short branch,
-    # and so do loads that would take the tapped net past its fanout limit.
-    set buffer ""
-    if {[distance $tap_place $target] > $metal_tap_distance} {
-        set buffer [take_tap_buffer $tap_place $target]
-    }
-    if {$buffer eq "" && [loads_of $best] + [llength $loads] > $metal_fanout_limit} {
-        set buffer [take_spare buf $tap_place]
-    }
-    if {$buffer ne ""} {
-        set net tap_$name
-        lappend nets $net
-        set net_driver($net) [list $buffer X]
-        set net_loads($net) $loads
-        set signal_loads($name) [list [list $buffer [buffer_input $buffer]]]
-        lappend buffers $buffer
-    }
-}
-
-# repeaters
-# A new net is kept within the wire length limit, measured as the rectilinear spanning tree
-# of its pins, which is never shorter than the shortest tree that joins them. Loads are cut into
-# groups of at most half the limit, and the net keeps the groups nearest its driver while
-# its tree stays within the limit. Each other group is driven by the free spare buffer that
-# keeps the tree within the limit and lies nearest the group, and that buffer's net is
-# repeated in turn.
+# wire length
+# Lengths are measured as the rectilinear spanning tree of a net's pins, which is never
+# shorter than the shortest tree that joins them.
 proc span {places} {
     set xs [lmap place $places { lindex $place 0 }]
     set ys [lmap place $places { lindex $place 1 }]
@@ -460,6 +388,98 @@ proc take_repeater {kept_places target} {
     return $best
 }
 
+# taps
+# A signal is tapped on its own net or on the output of a buffer that it drives, the one
+# nearest its new loads with room for them. A net routed above Metal3 counts as further
+# away by a fixed length, since tapping it routes it again on the upper layers.
+
+# A tap buffer is the free spare buffer within the tap distance of the tap that makes the
+# shortest way from the tap to the new loads. Where none brings them nearer, the loads
+# join the tapped net directly.
+proc take_tap_buffer {tap target} {
+    set best ""
+    set best_cost Inf
+    foreach inst $::free(buf) {
+        set place [centre $inst]
+        if {[distance $tap $place] > $::metal_tap_distance} continue
+        set cost [expr {[distance $tap $place] + [distance $place $target] + [weaker $inst]}]
+        if {$cost < $best_cost} { set best $inst; set best_cost $cost }
+    }
+    if {$best eq "" || [distance [centre $best] $target] >= [distance $tap $target]} { return "" }
+    set ::free(buf) [lsearch -all -inline -not -exact $::free(buf) $best]
+    return $best
+}
+
+# A signal's new loads are cut into groups as for repeaters, and each group taps the net
+# nearest it, so that loads spread over the block do not hang on one tapped net.
+set buffers {}
+foreach name [dict keys $signals] {
+    set signal_taps($name) {}
+    if {![llength $signal_loads($name)]} continue
+    set candidates [lsort -unique $signal_alternatives($name)]
+    for {set k 0} {$k < [llength $candidates]} {incr k} {
+        foreach iterm [[lindex $candidates $k] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} continue
+            set out [[$inst findITerm X] getNet]
+            if {$out ne "NULL"} { lappend candidates $out }
+        }
+    }
+    set added [dict create]
+    set part 0
+    foreach loads [groups_of $signal_loads($name)] {
+        set target [mean [load_places $loads]]
+        set best ""
+        set best_cost Inf
+        foreach net $candidates {
+            set extra [expr {[dict exists $added $net] ? [dict get $added $net] : 0}]
+            if {[loads_of $net] + $extra + 1 > $metal_fanout_limit} continue
+            set driver [[$net getFirstOutput] getInst]
+            set cost [expr {[distance [centre $driver] $target] + [upper_layers $net] * $metal_upper_layer_cost}]
+            if {$cost < $best_cost} { set best $net; set best_cost $cost }
+        }
+        if {$best eq ""} { fail "$name has no net with room for [llength $loads] more loads" }
+        set tap_place [centre [[$best getFirstOutput] getInst]]
+        set extra [expr {[dict exists $added $best] ? [dict get $added $best] : 0}]
+
+        # Far loads take one buffer beside the tap, so the tapped net gains one short
+        # branch, and so do loads that would take the tapped net past its fanout limit.
+        set buffer ""
+        if {[distance $tap_place $target] > $metal_tap_distance} {
+            set buffer [take_tap_buffer $tap_place $target]
+        }
+        if {$buffer eq "" && [loads_of $best] + $extra + [llength $loads] > $metal_fanout_limit} {
+            set buffer [take_spare buf $tap_place]
+        }
+
+        # Loads joined to the tapped net directly are not repeated. Where they would need
+        # more wire than the length limit, a repeater drives them instead: the free buffer
+        # within the limit of the tap that lies nearest them. Its net is repeated like any
+        # new net.
+        if {$buffer eq "" && [tree_length [concat [list $tap_place] [load_places $loads]]] > $metal_max_length} {
+            set buffer [take_repeater [list $tap_place] $target]
+        }
+        if {$buffer ne ""} {
+            set net tap_${name}_$part
+            lappend nets $net
+            set net_driver($net) [list $buffer X]
+            set net_loads($net) $loads
+            set loads [list [list $buffer [buffer_input $buffer]]]
+            lappend buffers $buffer
+        }
+        dict incr added $best [llength $loads]
+        lappend signal_taps($name) [list $best $loads]
+        incr part
+    }
+}
+
+# repeaters
+# A new net is kept within the wire length limit. Loads are cut into groups of at most
+# half the limit, and the net keeps the groups nearest its driver while its tree stays
+# within the limit. Each other group is driven by the free spare buffer that keeps the
+# tree within the limit and lies nearest the group, and that buffer's net is repeated in
+# turn.
 proc trial_repeaters {driver_place kept far} {
     foreach group $far {
         set buffer [take_repeater [concat [list $driver_place] [load_places $kept]] [mean [load_places $group]]]
@@ -551,7 +571,10 @@ foreach net $nets {
     }
 }
 foreach name [dict keys $signals] {
-    foreach load $signal_loads($name) { reconnect {*}$load $tapped($name) }
+    foreach tap $signal_taps($name) {
+        lassign $tap net loads
+        foreach load $loads { reconnect {*}$load $net }
+    }
 }
 foreach net $nets {
     foreach load $net_loads($net) { reconnect {*}$load $odb_net($net) }
