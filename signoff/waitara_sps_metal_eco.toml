@@ -42,16 +42,16 @@ reason = "a functional change taken in metal on the kit update ECO's database: s
 # metal ECO's change list gives them (make metal, laid out at THREADS=8), so that every
 # other spare flop is still compared.
 except = [
-    "spare_06_sdfrbpq_1_3",
-    "spare_06_sdfrbpq_1_0",
-    "spare_06_sdfrbpq_1_1",
-    "spare_06_sdfrbpq_1_2",
-    "spare_05_sdfrbpq_1_3",
-    "spare_03_sdfrbpq_1_0",
-    "spare_03_sdfrbpq_1_3",
-    "spare_03_sdfrbpq_1_1",
-    "spare_31_sdfrbpq_1_2",
-    "spare_31_sdfrbpq_1_1",
+    "spare_01_sdfrbpq_1_1",
+    "spare_01_sdfrbpq_1_0",
+    "spare_01_sdfrbpq_1_3",
+    "spare_01_sdfrbpq_1_2",
+    "spare_02_sdfrbpq_1_2",
+    "spare_02_sdfrbpq_1_1",
+    "spare_02_sdfrbpq_1_0",
+    "spare_02_sdfrbpq_1_3",
+    "spare_31_sdfrbpq_1_3",
+    "spare_31_sdfrbpq_1_0",
     "u_merge.gen_state[0].last_b$_DFFE_PN0P_",
     "u_merge.gen_state[1].last_b$_DFFE_PN0P_",
     "u_merge.gen_state[2].last_b$_DFFE_PN0P_",
