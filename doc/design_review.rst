@@ -234,3 +234,62 @@ probe of the patched RTL against the merge decisions.
        in three rounds; with the patched bench also byte 23 at 01
        (``make review-cases``: fails with the fault put back)
 
+
+Release 1.4
+-----------
+
+Release 1.4 mends the fixed latency behind a backlog. DR-24 and DR-25 came from probes of
+the RTL with the widened first-beat check. The read window that mends them was then read by
+one reader who had no part in it and was given the requirements and the plan, and DR-26
+and DR-27 are that reader's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-24
+     - Flows 0 to 7 take turns at line rate with 60-byte frames, and ``out_ready`` is low
+       for 600 cycles under load. While the backlog drains, every play decided on the
+       previous packet's last word offers its first beat 9 cycles after its decision,
+       since the FIFO stays as full as it was at the rise.
+     - high
+     - The window counts the beats read and not yet offered, with those of the last word
+       still to be read, and opens at eight, or seven while the output holds its beat.
+     - bench ``backpressure``, stall phases of 600 and 601 cycles with 60-byte frames;
+       ``mgmt_load`` for a held beat (``make review-cases``: latency/backlog and
+       latency/held-beat)
+   * - DR-25
+     - The same stall with 66- or 72-byte frames, whose last word is one beat. At the rise
+       the FIFO is full of words and no entry is free for the word ahead, so the play's
+       first word misses its read slot and its first beat comes 9 cycles after its
+       decision. Random traffic with short stalls shows 9 and 10.
+     - high
+     - The egress unpacker foresees its free entries one, two and three cycles ahead, and
+       the window opens only when the play's first word finds an entry in its read slot.
+       ``free_entries_foreseen`` checks the forecast.
+     - bench ``backpressure``, stall phases with 66- and 72-byte frames and the random
+       stall phase (``make review-cases``: latency/entries, latency/entry-slot,
+       latency/foresight-held)
+   * - DR-26
+     - The plan's wording of the window left open whether the count includes a last word
+       still to be read between read slots, whether the last word itself must find an
+       entry, and that a grant waits for ``next_start`` to be free. Built from those words,
+       a 60-byte backlog gives first beats 9 cycles after the decision, and grants in
+       four successive cycles give 6, 9, 12 and 15. Its latency table and text also gave
+       two different figures.
+     - medium
+     - The plan states the gate, both conditions and the pipeline's figures as the RTL
+       builds them (Read pipeline and latency).
+     - the plan; the bench cases of DR-24 and DR-25
+   * - DR-27
+     - The window reads ``out_ready`` in the grant cycle, which arrives 5.7 ns into the
+       cycle at a pin 2.5 mm from the merge selector, and nothing budgets that path.
+     - low
+     - The window and the round-robin pick are worked out for both values of
+       ``out_ready``, which only selects between them at the grant registers.
+     - sign-off ``slack`` at every level
