@@ -3,10 +3,12 @@
 # of the RTL, and the bench run that covers the case must fail on it. The fixed-latency assertions get
 # the same treatment: a first beat one cycle late and a decision over two cycles must each fail their
 # assertion, and the first-beat check with a bound of 7 cycles must fail too, since 8 are reached.
+# The late first beat is also tried without the forecast's assertion, which otherwise fires first.
 # Four more weaken the read window: without its count of the beats ahead of a play, without
 # the beat that the output holds, without the free FIFO entries, or counting in a read slot
 # the entries free a cycle too late. Each must fail the first-beat check. One more foresees
 # the free entries as if the output never held its beat, and must fail free_entries_foreseen.
+# The read-slot case also goes to the bounded proof of the read window, which must fail.
 # Three more patches each put back one fault of earlier RTL, which the last phases of errors and
 # merge_findings were written for. Run from the repository root.
 set -euo pipefail
@@ -30,6 +32,7 @@ cases=(
   "DR-15/reset-to-0 review_case_5c.patch mgmt_skew FAIL"
   "DR-15/kept-at-reset review_case_5d.patch mgmt_skew FAIL"
   "latency/first-beat latency_first_beat_late.patch lone_copy ASSERT:first_beat_in_time"
+  "latency/first-beat/alone latency_first_beat_late_alone.patch lone_copy ASSERT:first_beat_in_time"
   "latency/decision latency_decision_late.patch workload ASSERT:decision_in_one_cycle"
   "latency/bound-7 latency_bound_7.patch lone_copy ASSERT:first_beat_in_time"
   "latency/backlog latency_backlog.patch backpressure ASSERT:first_beat_in_time"
@@ -158,6 +161,38 @@ for entry in "${cases[@]}"; do
 done
 wait
 
+# Window mutants that the bench can miss also get the bounded proof of the read window
+# (make formal-window), on a copy of the checkout with the patch applied. The proof's
+# verdict is the first assertion that fails.
+formal_cases=(
+  "latency/entry-slot/proof latency_entry_slot.patch"
+)
+prove() {
+  local patch=$1
+  local folder=proof_${patch%.patch}
+  local dir=$work/$folder assertion
+  rm -rf "$dir"
+  mkdir -p "$dir/checkout"
+  git ls-files -z | xargs -0 cp --parents -t "$dir/checkout"
+  patch -s -p1 -d "$dir/checkout" < "$patches/$patch" > "$dir/patch.log" 2>&1 || return 1
+  built[$folder]=1
+  if (cd "$dir/checkout" && make formal-window) > "$dir/proof.log" 2>&1; then
+    echo "PASS" > "$dir/formal-window.result"
+  else
+    assertion=$(grep -o -m1 'failed assertion [^ ]*' "$dir/checkout/build/formal-window/bmc.log" 2>/dev/null |
+                sed 's/.*\.//' || true)
+    if [ -n "$assertion" ]; then
+      echo "ASSERT:$assertion" > "$dir/formal-window.result"
+    else
+      echo "no verdict" > "$dir/formal-window.result"
+    fi
+  fi
+}
+for entry in "${formal_cases[@]}"; do
+  read -r name patch <<< "$entry"
+  prove "$patch" || echo "$name: patch failed, see $work/proof_${patch%.patch}"
+done
+
 # results
 missed=0
 report() {
@@ -179,6 +214,10 @@ for test in "${control_runs[@]}"; do report control control "$test" PASS; done
 for entry in "${cases[@]}"; do
   read -r name patch test expected <<< "$entry"
   report "$name" "${patch%.patch}" "$test" "$expected"
+done
+for entry in "${formal_cases[@]}"; do
+  read -r name patch <<< "$entry"
+  report "$name" "proof_${patch%.patch}" formal-window ASSERT:first_beat_in_time
 done
 
 echo "$missed not as expected, $(( $(date +%s) - started )) s"
