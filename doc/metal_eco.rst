@@ -65,16 +65,19 @@ request's flow index). The two reply registers ``u_egress.reply_held[184]`` and
      - 2 mux2, 2 flops, 3 NOR2, 3 NAND2, 4 inverters
      - at the management unit's state registers and the reply registers
    * - repeaters and tap buffers
-     - 14 drive-4 buffers
+     - 13 drive-4 buffers, 1 AND-OR passing B1
      - along the new nets
 
 Each group takes the free spares nearest one place, so it fills the clusters there in
 turn, and a flop sits by its next-state mux. The multiplexers of the two selections each
 take the spare nearest their own data inputs instead, so that a tree follows the bits it
-selects and does not spread over clusters far apart. A tapped signal gets its new loads on its
-own net or on a buffered copy, whichever is nearest with room under the fanout limit of
-8, preferring nets that run on Metal1 to Metal3 alone. Loads far from the tapped net's
-driver, or more than its fanout leaves room for, hang behind one spare buffer beside it.
+selects and does not spread over clusters far apart. A tapped signal's new loads are cut
+into groups of at most 350 um of span, and each group goes on the signal's own net or on
+a buffered copy, whichever is nearest with room under the fanout limit of 8, preferring
+nets that run on Metal1 to Metal3 alone. Loads far from the tapped net's driver, or more
+than its fanout leaves room for, hang behind one spare buffer beside it. A group that would
+still need more than 700 um of wire on the tapped net is driven by a repeater instead,
+since loads joined to a tapped net directly are never repeated.
 Every new net is then kept under 700 um of rectilinear spanning tree, which leaves room
 below the flow's 800 um wire length for the route's detours: a net that is longer drives
 its far loads through the spare buffer that keeps its tree within the limit and lies
@@ -94,7 +97,7 @@ The changed nets are routed again by the same global and detailed routers as the
 with only those nets touched. The new nets are held to Metal2 and Metal3, and so are the
 existing nets that the change taps, since every net whose pins change is routed anew.
 Every other net that lies on Metal2 and Metal3 keeps to them where the router moves it to
-make room. On the layout of release 1.3 (runs/release_1_3.rst) that routed with no
+make room. On the layout of release 1.4 (runs/release_1_4.rst) that routed with no
 violation, and:
 
 .. list-table::
@@ -104,26 +107,24 @@ violation, and:
    * - What
      - Result
    * - Cells
-     - all 540,823 with their master, place and orientation (``metal_finish`` and
+     - all 538,479 with their master, place and orientation (``metal_finish`` and
        ``scripts/metal_changes.py`` both check it)
    * - New nets
-     - 66, on Metal1 to Metal3, the longest 679 um
+     - 66, on Metal1 to Metal3, the longest 679 um of routed wire
    * - Nets rewired
-     - 153 in ``scripts/metal_changes.py``'s list: the new nets, the tapped nets, the ties
+     - 160 in ``scripts/metal_changes.py``'s list: the new nets, the tapped nets, the ties
        that lost loads and the ten renamed flop outputs, and the neighbours that the router
        moved
    * - Masks changed
      - Metal1, Via1, Metal2, Via2 and Metal3 as planned, and Via3, Metal4, Via4 and
-       Metal5, where 69 Metal4, 30 Via3, 30 Metal5 and 15 Via4 shapes are gone and 2
-       Metal4 and 1 Via3 shapes are new
+       Metal5, where 43 Metal4, 23 Via3, 15 Metal5 and 6 Via4 shapes are gone and 9
+       Metal4 and 4 Via3 shapes are new
    * - Unchanged
      - TopMetal1, TopVia1, TopMetal2 and TopVia2, every cell and every pin
 
-The upper layers change because nine of the tapped nets ran partly on Metal4 or Metal5
-(four ``synced`` registers' Q, the three flow index bits, ``dec_flow[2]`` and
-``dec_played``), and a net whose pins change is routed again whole. They now run on
-Metal2 and Metal3, so their upper shapes are gone, and five other nets shifted a wire on
-Metal4 or Metal5. Keeping those shapes would need the tapped nets' old wiring held while
+The upper layers change because some of the tapped nets ran partly on Metal4 or Metal5,
+and a net whose pins change is routed again whole. They now run on Metal2 and Metal3, so
+their upper shapes are gone, and the router moved a few wires on Metal4. Keeping those shapes would need the tapped nets' old wiring held while
 only the new branches are routed, for example as special wiring in a scratch session
 whose routes are then spliced into the DEF, which this flow does not do. A fix that taps
 only nets on the lower layers would change Metal1 to Metal3 alone.
