@@ -7,7 +7,7 @@ waitara_sps,bench_repeated_packets,0
 waitara_sps,cell_area_um2,2.08045e+06
 waitara_sps,core_area_um2,1.61829e+07
 waitara_sps,die_area_um2,1.63629e+07
-waitara_sps,excepted_endpoints,17154
+waitara_sps,excepted_endpoints,17162
 waitara_sps,exceptions,18
 waitara_sps,hold_slack_ns,0.107126
 waitara_sps,max_delays_ns,69.256
@@ -25,7 +25,7 @@ waitara_sps_eco,bench_repeated_packets,0
 waitara_sps_eco,cell_area_um2,2.2767e+06
 waitara_sps_eco,core_area_um2,1.61829e+07
 waitara_sps_eco,die_area_um2,1.63629e+07
-waitara_sps_eco,excepted_endpoints,17154
+waitara_sps_eco,excepted_endpoints,17162
 waitara_sps_eco,exceptions,18
 waitara_sps_eco,hold_slack_ns,0.110429
 waitara_sps_eco,max_delays_ns,69.256
@@ -43,7 +43,7 @@ waitara_sps_metal_eco,bench_repeated_packets,0
 waitara_sps_metal_eco,cell_area_um2,2.2767e+06
 waitara_sps_metal_eco,core_area_um2,1.61829e+07
 waitara_sps_metal_eco,die_area_um2,1.63629e+07
-waitara_sps_metal_eco,excepted_endpoints,17174
+waitara_sps_metal_eco,excepted_endpoints,17182
 waitara_sps_metal_eco,exceptions,18
 waitara_sps_metal_eco,hold_slack_ns,0.110434
 waitara_sps_metal_eco,max_delays_ns,69.256
