@@ -330,3 +330,23 @@ later runs are held within 2% of them.
      - main rules 0 markers on all three; extra rules not run (a release)
      - cell area 2.080; ECO 2.277 (standard cells)
      - release_1_3.rst
+   * - layouts of the fixed-latency mend: the entry foresight, then out_ready selecting two ready-made grants, then the metal ECO's group taps (``make layout eco metal``, ``--only slack,electrical`` on each level)
+     - d2e5992; cf03f8e; a90e9e5
+     - final on all three levels; on d2e5992 the ECO missed setup (out_ready to ``u_merge.grant_play``); on cf03f8e the metal ECO failed electrical (312.2 fF on one tapped buffer), passed after a90e9e5
+     - +0.187, ECO -0.019; +0.684, ECO +0.616, metal +0.614
+     -
+     - +0.101, ECO +0.111; +0.109, ECO +0.110, metal +0.110
+     -
+     -
+     -
+     - latency_backlog.rst
+   * - release 1.4: ``make signoff`` from a clean checkout, three levels on the mended RTL
+     - d2553d2
+     - builds, own checks and equivalence of all three levels passed; closed block SIGNOFF FAIL (29 passed, ``record`` failed on excepted endpoints, renewed at 7c737a1), ECO the same (30 passed); metal ECO and hand-off not ended when last written
+     - +0.684; ECO +0.616
+     - 0.00
+     - +0.109; ECO +0.110; SRAM inputs +0.1105, +0.1118
+     - 4 gcell edges over the derated capacity (ECO 24), all with free tracks
+     - main rules 0 markers on the closed block and the ECO; extra rules not run (a release)
+     - cell area 2.053; ECO 2.247 (standard cells)
+     - release_1_4.rst
