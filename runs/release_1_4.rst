@@ -31,10 +31,10 @@ file was renewed afterwards from the main build, whose layouts equal the clone's
 is not signed off by this run: the commit that carries the renewed record needs a
 ``make signoff`` of its own.
 
-The kit update ECO's release run ended at 20:58 (3,942 s for its last check) in SIGNOFF
-FAIL on the same figure alone, with 30 checks passed. The metal ECO's release run, then
-the hand-off sets, were still running when this record was written, and so the exit
-status of ``make signoff`` is not recorded here yet.
+The kit update ECO's release run ended at 20:58 (3,942 s for its last check) and the
+metal ECO's at 21:54 (about 3,390 s), each in SIGNOFF FAIL on the same figure alone, with
+30 checks passed. The hand-off sets were still being written when this record was last
+written, and so the exit status of ``make signoff`` is not recorded here yet.
 
 Kit update ECO, ``signoff run signoff/waitara_sps_eco.toml --release -j 14``:
 
@@ -154,5 +154,54 @@ Liberty that sign-off used there (the kit update's for the ECOs):
 
    fast_1p32V_m40C: 778 SRAM input pins, worst 0.1105 ns at u_dline_a.u_desc.u_macro/A_ADDR[3], 0 below 0.100 ns
    fast_1p32V_m40C: 778 SRAM input pins, worst 0.1118 ns at u_dline_b.u_data_1.u_macro/A_DIN[9], 0 below 0.100 ns
+   fast_1p32V_m40C: 778 SRAM input pins, worst 0.1118 ns at u_dline_b.u_data_1.u_macro/A_DIN[9], 0 below 0.100 ns
 
-The lines are the closed block's and the kit update ECO's.
+The lines are the closed block's, the kit update ECO's and the metal ECO's.
+
+After the metal-only ECO, ``signoff run signoff/waitara_sps_metal_eco.toml --release -j 14``:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 31 s
+   PASS  structure    6 of 6 items passed, 101 s
+   PASS  placement    3 of 3 items passed, 319 s
+   PASS  antenna      1 of 1 items passed, 370 s
+   PASS  bench        17 of 17 items passed, 370 s
+   PASS  grid         7 of 7 items passed, 376 s
+   PASS  equiv        6 of 6 items passed, 486 s
+   PASS  crossings    6 of 6 items passed, 495 s
+   PASS  coverage     3 of 3 items passed, 598 s
+   PASS  parasitics   3 of 3 items passed, 758 s
+   PASS  electrical   19 of 19 items passed, 760 s
+   PASS  slack        39 of 39 items passed, 772 s
+   PASS  corners      17 of 17 items passed, 807 s
+   PASS  frozen       10 of 10 items passed, 824 s
+   PASS  macros       11 of 11 items passed, 840 s
+   PASS  gatesim      24 of 24 items passed, 955 s
+   PASS  exceptions   3 of 3 items passed, 1525 s
+   PASS  constrained  19 of 19 items passed, 1525 s
+   PASS  clocks       22 of 22 items passed, 1525 s
+   PASS  sdc          22 of 22 items passed, 1637 s
+   PASS  power        5 of 5 items passed, 1722 s
+   PASS  routing      6 of 6 items passed, 2030 s
+   PASS  mutants      2 of 2 items passed, 2264 s
+   PASS  rtl          6 of 6 items passed, 2404 s
+   PASS  ir           2 of 2 items passed, 2710 s
+   PASS  lvs          11 of 11 items passed, 3285 s
+   PASS  drc          3 of 3 items passed, 3372 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       19 of 20 items passed, 0 s
+           fail excepted_endpoints: 17182, recorded as 17174 (within 0.02)
+   SIGNOFF FAIL waitara_sps_metal_eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+Metal ECO figures: setup +0.614 ns and hold +0.110 ns, IR drop 0.081% on VDD (0.968 mV)
+and 0.080% on VSS at 82.4 mW, 0 DRC markers with the kit's main rules, LVS clean,
+mutants 26 of 30 and 16 of 20 on the patched copy, 87,359 cells in its reference netlist,
+the patched bench's workload in 16,921 cycles. Its ``frozen`` check passed with 0 changes
+on base layers, pins, pin order, outline, clock trees and the top metals, with the ten
+renamed spare flops excepted.
