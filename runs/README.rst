@@ -342,7 +342,7 @@ later runs are held within 2% of them.
      - latency_backlog.rst
    * - release 1.4: ``make signoff`` from a clean checkout, three levels on the mended RTL
      - d2553d2
-     - builds, own checks and equivalence of all three levels passed; closed block SIGNOFF FAIL (29 passed, ``record`` failed on excepted endpoints, renewed at 7c737a1), ECO and metal ECO the same (30 passed each); hand-off not ended when last written
+     - builds, own checks and equivalence of all three levels passed; closed block SIGNOFF FAIL (29 passed, ``record`` failed on excepted endpoints, renewed at 7c737a1), ECO and metal ECO the same (30 passed each); hand-off sets of all three levels written and checked; exit status 2 (release runs)
      - +0.684; ECO +0.616; metal +0.614
      - 0.00
      - +0.109; ECO +0.110; metal +0.110; SRAM inputs +0.1105, +0.1118, +0.1118

@@ -33,8 +33,31 @@ is not signed off by this run: the commit that carries the renewed record needs 
 
 The kit update ECO's release run ended at 20:58 (3,942 s for its last check) and the
 metal ECO's at 21:54 (about 3,390 s), each in SIGNOFF FAIL on the same figure alone, with
-30 checks passed. The hand-off sets were still being written when this record was last
-written, and so the exit status of ``make signoff`` is not recorded here yet.
+30 checks passed. The hand-off sets of all three levels followed, and ``make signoff``
+ended at 22:44:43, after 4 h 57 min, with exit status 2 (make's status for a failed
+recipe): its ``release-runs`` step failed on the three ``record`` failures, and every
+other step passed. Memory peaked at 30.7 GB.
+
+The hand-off sets, ``build/handoff/closed``, ``eco`` and ``metal``, each hold the GDS, the
+LEF abstract of the L, the routed netlist, Liberty models and SPEF at the slow, typical
+and fast corners, ``func.sdc`` and ``shift.sdc`` and the release run's reports; the ECO's
+also holds its change list and the metal ECO's ``metal_changes.rst``. Their checks, from
+the run's log:
+
+.. code-block:: text
+
+   check_lef: build/handoff/closed/waitara_sps.lef OK: 332 pins (465 shapes) checked
+   check_handoff_sdc: closed OK: func.sdc, shift.sdc read alone at slow, typ, fast, with no source, unknown command, error or object not found, and check_setup clean
+   model_compare: closed OK: 1836 port checks within 0.015 ns of the block (setup and hold derated, clock to output plain)
+   check_lef: build/handoff/eco/waitara_sps.lef OK: 332 pins (465 shapes) checked
+   check_handoff_sdc: eco OK: (the same)
+   model_compare: eco OK: 1836 port checks within 0.015 ns of the block
+   check_lef: build/handoff/metal/waitara_sps.lef OK: 332 pins (465 shapes) checked
+   check_handoff_sdc: metal OK: (the same)
+   model_compare: metal OK: 1836 port checks within 0.015 ns of the block
+
+Each check also refused its planted faults (a bounding-box LEF, models off by a margin, a
+moved cell in the metal ECO's layout), as the log shows.
 
 Kit update ECO, ``signoff run signoff/waitara_sps_eco.toml --release -j 14``:
 
