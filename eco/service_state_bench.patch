@@ -107,7 +107,7 @@ index 72715ed..3f06ff4 100644
          r.sum_check = 1;
          r.sum_lo = r.lo[G_MDROP_A] + r.lo[G_MDROP_B] + r.lo[G_DUPCMD] + sum_extra;
 diff --git a/tb/README.rst b/tb/README.rst
-index 988141e..21f6bd2 100644
+index 2c9ec26..c1e9353 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -86,6 +86,13 @@ The output monitor checks, from the first core reset on:
@@ -220,36 +220,34 @@ index 988141e..21f6bd2 100644
  
  * A good head on path A more than 1,024 behind the expected number never ends
    synchronization. The restart on A alone then stays at flow 5's head, its packet is
-@@ -521,25 +552,19 @@ instead of being dropped, already fails the earlier phases of ``seqnum``. With t
+@@ -521,12 +552,15 @@ instead of being dropped, already fails the earlier phases of ``seqnum``. With t
  phases left out, flow 5's late A copies all play a second time (16 repeats,
  ``duplicates`` 0 where 16). These copies are not kept among the review cases.
  
 -Sign-off's mutant check (``signoff run signoff/waitara_sps.toml --only mutants``)
 -catches 26 of the 30 mutants drawn over all modules, the bar being 26, and 15 of the 20
--drawn in control logic, the bar being 14 (release run of release 1.4). Three survivors
--of the first draw are known gaps:
+-drawn in control logic, the bar being 14 (release runs of release 1.4, the closed block's
+-and the kit-update ECO's). A mutant that the check sets aside, proves equivalent or sees
+-hang is replaced by a new draw, so the draw can differ between runs of the same RTL. The
+-survivors of the first draw in these runs, and in the runs of the same RTL at commit
 +Sign-off's mutant check on the patched copy (``signoff run
 +signoff/waitara_sps_metal_eco.toml --only mutants``) catches 26 of the 30 mutants drawn
 +over all modules, the bar being 26, and 16 of the 20 drawn in control logic, the bar
 +being 14 (release run of release 1.4). The one mutant drawn in the service state logic,
 +the flow compare that writes flow 3's last path, is caught. The four survivors of the
 +control draw lie in path B's receive front end, path B's delay line and path B's head
-+queue (drawn twice). The four survivors of the first draw are known gaps:
++queue (drawn twice). A mutant that the check sets aside, proves equivalent or sees hang
++is replaced by a new draw, so the draw can differ between runs of the same RTL. The
++survivors of the first draw in this run, and in the run of the same RTL at commit
+ d2553d2, are these:
  
  * Flow table entry 0 clocked on the falling edge loads a write half a cycle early. Only
-   a lookup in the write's own core cycle would see it, and nothing at the ports fixes
-   that cycle, so the interface allows either outcome there.
--* ``grant_reply`` in the merge selector without a reset. It is reloaded every cycle and
--  used only behind signals that are reset, so no port shows it.
-+* ``grant_reply`` in the merge selector and the receive input register's valid bit
-+  without a reset. Both are reloaded every cycle and used only behind signals that are
-+  reset, so no port shows them.
- * Bit 1 of the byte enables of the bad closing beat that a receive reset writes. The
-   frame is counted as errored whatever its byte count.
+@@ -543,11 +577,3 @@ d2553d2, are these:
+   ``s_base_b`` feeds only the offset measurement, so flow 6 skips its measurements while
+   bit 12 of B's due time is 0 and keeps its last measured offset. Only a change of flow
+   6's offset while that bit is 0 would show it.
 -
--The fourth, bit 50 of flow 6's head entry on path B stuck at 1 where the merge selector
--takes the granted flow's region base (bit 12 of ``s_base_b``), has not been analysed yet,
--and neither have the five survivors of the control draw:
+-The five survivors of the control draw have not been analysed yet:
 -
 -* ``~full`` stuck at 1 in the room check of path B's receive front end.
 -* ``reserved[f] == 2'd0`` stuck at 1 in the empty flag of path B's head queue, drawn
