@@ -340,9 +340,19 @@ later runs are held within 2% of them.
      -
      -
      - latency_backlog.rst
-   * - release 1.4: ``make signoff`` from a clean checkout, three levels on the mended RTL
+   * - release 1.4, first run: ``make signoff`` from a clean checkout, three levels on the mended RTL
      - d2553d2
      - builds, own checks and equivalence of all three levels passed; closed block SIGNOFF FAIL (29 passed, ``record`` failed on excepted endpoints, renewed at 7c737a1), ECO and metal ECO the same (30 passed each); hand-off sets of all three levels written and checked; exit status 2 (release runs)
+     - +0.684; ECO +0.616; metal +0.614
+     - 0.00
+     - +0.109; ECO +0.110; metal +0.110; SRAM inputs +0.1105, +0.1118, +0.1118
+     - 4 gcell edges over the derated capacity (ECO 24), all with free tracks
+     - main rules 0 markers on all three; extra rules not run (a release)
+     - cell area 2.053; ECO 2.247 (standard cells)
+     - release_1_4.rst
+   * - release 1.4: ``make signoff`` from a clean checkout, three levels on the mended RTL
+     - 3e05a9f
+     - SIGNOFF PASS on all three levels, ``--release`` (30, 31 and 31 passed); builds, own checks and equivalence of all three levels passed; hand-off sets of all three levels written and checked; exit status 0; ``bash .ci/run`` 10 of 10 on 3e05a9f and on 68e8ab8
      - +0.684; ECO +0.616; metal +0.614
      - 0.00
      - +0.109; ECO +0.110; metal +0.110; SRAM inputs +0.1105, +0.1118, +0.1118
